@@ -180,11 +180,12 @@ in -5..5 (1, 2, 3, 4, 5, 6, 5, 4, 3, 2, 1; sum 36). For each product ``p``:
 
 .. code-block:: text
 
-   CS_p(u)  = sum over k of w(k) * p(u, y + k)          column sum, 24 bits
-   S_p(x')  = sum over k of w(k) * CS_p(x' + k)         window sum, 29 bits
+   CS_p(u)  = sum over k of w(k) * p(u, y + k)          column sum, 25 bits signed
+   S_p(x')  = sum over k of w(k) * CS_p(x' + k)         window sum, 30 bits signed
 
-Window sums are exact. ``S_xx`` and ``S_yy`` are at most 337,089,600 and the
-other three lie within +-168,544,800. The hardware forms ``CS`` with shifts
+Window sums are exact. ``S_xx`` and ``S_yy`` are at most 337,089,600, ``S_xy``
+lies within +-337,089,600 (Ix and Iy can both reach 510 in every row), and
+``S_xt`` and ``S_yt`` within +-168,544,800. The hardware forms ``CS`` with shifts
 and adds and ``S`` with the recurrence of the first reference document
 (section 2.2.1):
 
