@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, against the requirements alone. Each row gives the failing case that was
+shown, its severity, the fix that the specification now carries, and the test
+or run that covers it. Rows R12 to R14 come from a second review of the plan.
+The status column says what has run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 22 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - The fine pass warps entering columns 120s-6 to 120s+245 of stripe s,
+       which read coarse columns 120s-3 to 120s+122. A coarse pass that
+       solved only its 120 outputs left six coarse columns a stripe
+       unwritten, so fine outputs next to every seam were warped by stale
+       or power-up contents.
+     - The coarse pass solves and writes 126 columns (69 cycles a row) and
+       sends the inner 120.
+     - Bench run ``seams`` (motion across every seam, every vector compared
+       with the model); gate-level runs from random starts.
+     - open
+   * - R2
+     - high
+     - 343,440 cycles plus 15 cycles a row plus four stripe fills gave
+       400,104 cycles, over the limit. Pools of 21 and 13 rows stall or
+       deadlock at a stripe's row-pair rate.
+     - Rows numbered across stripes, the next stripe's fill written into
+       freed rows, at most 10 cycles of overhead a row (budget 381,096).
+       The pool holds 26 + 22 fine and 14 + 14 coarse rows.
+     - Bench run ``workload`` prints ``FIGURE frame_cycles`` for a full
+       1920x1080 pair; run ``seams`` crosses three stripe changes.
+     - open
+   * - R3
+     - medium
+     - Entering pair (250, 251) uses the offset of coarse column 125 while
+       the lanes emit columns 245 and 246, which need the offsets of 122
+       and 123. One offset a cycle cannot serve both.
+     - Warp per entering pair. Each lane takes its own offset from a delay
+       line. Fine output pairs are realigned by one vector.
+     - Bench run ``motion_edge`` (a motion edge between neighbouring coarse
+       columns).
+     - open
+   * - R4
+     - medium
+     - With the line-buffer word for dx = +4 read in the cycle of the flow
+       read, it arrives three cycles later and leaves two cycles for the
+       crossbar and select. One more register breaks the six-cycle limit.
+     - Line-buffer words are read two words ahead of the flow read, in a
+       fixed lockstep.
+     - Assertion on the flow-read-to-gradient latency in ``ofe_linebuf``;
+       placed timing of the offset fan-out at the slow corner.
+     - open
+   * - R5
+     - medium
+     - ``rst_n`` alone, asserted mid-stripe, cleared core flops while
+       ``axil_clk`` flops sampled them. A core event one ``clk`` cycle long
+       could fall between two ``axil_clk`` edges. A one-cycle register
+       strobe was seen on two ``clk`` edges.
+     - Each reset is synchronized in its own domain. No single-cycle pulse
+       crosses. The register domain reads the core's reset state.
+     - Bench runs ``core_reset`` and ``axil_reset``, at both ``clk``
+       parities, with an access in the first cycle after each reset.
+     - open
+   * - R6
+     - medium
+     - A rescaled revision B floorplan moved channel i by 12.4 i um, so north
+       pins over revision A's channels fell over B's macros.
+     - Macro rows at the same coordinates in both revisions, inside B's
+       outline. North pins only above channels. A routing strip along the
+       die edge for the far control edge.
+     - The pin comparison of revision B; the floorplan check in CI.
+     - open
+   * - R7
+     - medium
+     - Capture registers at the channel mouths put about 45 fF on the
+       farthest ``dout`` pin, whose limit is 27.6 fF.
+     - Capture registers within about 150 um of their pins, in the
+       channels.
+     - The electrical check of the sign-off command; the placement
+       measurement script.
+     - open
+   * - R8
+     - high
+     - Mirrored macros put two port-0 edges into one channel, 154 to 164
+       wires against 163 tracks at 50 um and 146 in revision B.
+     - Macros unmirrored, so every channel takes one read and one write
+       edge, about 110 wires, at about 60 um.
+     - Global route with no overflow in A and B, congestion map in the run
+       record.
+     - open
+   * - R9
+     - high
+     - With channels carrying wires only, 1.0 mm2 of cells in 1.25 mm2 of
+       band reached 89% in the middle third and 94% in the east third.
+     - Placeable area defined with halos, bank-side registers in the
+       channels, solver lane 1 out of the flow SRAM's third, and at most 65%
+       density in any part of the band or a channel after global placement.
+     - The placement measurement script, for A and B.
+     - open
+   * - R10
+     - high
+     - Turned by 90 degrees, each SRAM's met4 supply stripes run parallel to
+       met5, so a regular met5 pitch reaches them only by chance.
+     - Each macro row gets met5 straps exactly over its SRAMs' stripes,
+       found from the placed instances.
+     - The unconnected-supply check in CI; the grid, macros and ir checks of
+       the sign-off command.
+     - open
+   * - R11
+     - medium
+     - At ``LANES = 1`` the band is shorter than the flow SRAM.
+     - The minimum cell area (0.75 mm2) is stated, and ``LANES = 1`` needs
+       a new floorplan and misses the cycle limit.
+     - The first synthesis's cell count and area in the run records.
+     - open
+   * - R12
+     - high
+     - After an odd number of STARTs, ``rst_n`` alone returned the core's
+       copy of the start toggle to 0 while the register domain's stayed at
+       1, so the core started a job that nobody asked for. ``axil_rst_n``
+       alone did the same from the other side.
+     - Toggle receivers copy the toggle without acting while either domain
+       is in reset and for one cycle after.
+     - Bench runs ``core_reset`` and ``axil_reset`` after an odd number of
+       STARTs.
+     - open
+   * - R13
+     - high
+     - With 24 coarse outputs a stripe, a coarse row enters in 21 cycles and
+       the next fine row can read offsets before an accumulator and solver
+       latency of 50 cycles has written them.
+     - Fine row 2q starts only after the first offset of coarse row q is
+       written; coarse rows write faster than fine rows read.
+     - Bench run ``narrow`` (K = 8, motion that changes every few rows),
+       whose expected output differs when offsets come from the wrong row.
+     - open
+   * - R14
+     - medium
+     - A synchronized reset on asynchronous clear pins changes flops at any
+       time within its recovery window, so a core flop could change just as
+       ``clk`` samples it from the other domain, unseen by timing analysis
+       and zero-delay simulation.
+     - Every flop takes its reset through its data input, and clock gates
+       are enabled during reset.
+     - The structure of the synthesized netlist (no flop with an
+       asynchronous set or reset); the crossings check of the sign-off
+       command.
+     - open

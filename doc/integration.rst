@@ -1,0 +1,94 @@
+Integration notes
+=================
+
+``ofe`` is a flat hard block with its own power grid up to met5. You place
+it as a macro and connect its pins at the edges that the floorplan gives.
+Revisions A and B have the same ports, netlist and chain order. B's east
+edge lies 3% of A's width further west, and its east pins keep their order
+and their north-south positions.
+
+Views
+-----
+
+``make views`` writes, for each revision, into ``build/views/REV/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``ofe.gds``
+   * - Abstract
+     - ``ofe.lef``
+   * - Timing models, slow and fast corners
+     - ``ofe_ss_100C_1v60.lib``, ``ofe_ff_n40C_1v95.lib``
+   * - Netlist
+     - ``ofe.v``
+   * - Parasitics
+     - ``ofe_ss_100C_1v60.spef``, ``ofe_ff_n40C_1v95.spef``
+   * - Constraints
+     - ``ofe_func.sdc``, ``ofe_shift.sdc``
+
+Each timing view is written in a session with one corner loaded, from a
+constraint file without the port driving cells, so that the fast view
+carries fast clock-to-output delays.
+
+Clocks
+------
+
+Drive ``clk`` at 100 MHz and ``axil_clk`` at 50 MHz from the same source,
+with rising edges aligned. The block times paths between them as
+synchronous and has no synchronizer between them, so a phase error between
+the two clocks eats into those paths. Each tree inside the block starts with
+a delay section and gives 3.5 to 4.0 ns of insertion delay at the slow
+corner to every flop and SRAM clock pin, with at most 0.6 ns of skew, to
+match the trees of the neighbouring blocks. Port budgets count from the
+mean clock arrival at the block's registers.
+
+In the scan shift mode, drive both clock ports with the 25 MHz shift clock,
+hold ``test_mode`` and ``scan_en`` at 1, and shift through ``scan_in`` and
+``scan_out``.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay outside the block
+   * - ``s_cur_*``, ``s_prv_*``
+     - ``clk``
+     - 4.0 ns
+   * - ``m_flow_*``
+     - ``clk``
+     - 4.5 ns
+   * - ``s_axil_*``, ``irq``
+     - ``axil_clk``
+     - 10 ns
+   * - ``rst_n``, ``axil_rst_n``
+     - none
+     - at most 10 ns to the first synchronizer stage
+
+Every port is characterized with a ``sky130_fd_sc_hd__buf_2`` driver and a
+15 fF load.
+
+Resets
+------
+
+``rst_n`` and ``axil_rst_n`` are asynchronous inputs. Each is synchronized
+in its own domain, so hold a reset for at least three cycles of its clock,
+with the clock running. The two can be asserted and released independently.
+Their effects are in the specification.
+
+Power
+-----
+
+The supplies are ``vccd1`` and ``vssd1``. The block's grid ends in
+horizontal met5 straps that run across the whole die. Feed them from the
+chip's grid at the west and east edges, where the block's IR drop is
+computed from. Static IR drop inside the block is at most 3% of the supply on
+each rail at the slow corner, with 8 mW for each SRAM. The chip's own drop
+up to those feed points adds to it.

@@ -1,0 +1,279 @@
+// Solver lane
+module ofe_solver (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        adv,
+  input  logic [15:0] job_threshold,
+  input  logic        acc_valid,
+  input  logic        acc_level,
+  input  logic [9:0]  acc_row,
+  input  logic [8:0]  acc_col,
+  input  logic        acc_first,
+  input  logic        acc_last,
+  input  logic        acc_job_first,
+  input  logic        acc_job_last,
+  input  logic [5:0]  acc_offset,
+  input  logic [29:0] acc_sxx,
+  input  logic [29:0] acc_syy,
+  input  logic [29:0] acc_sxy,
+  input  logic [29:0] acc_sxt,
+  input  logic [29:0] acc_syt,
+  output logic        sol_valid,
+  output logic        sol_level,
+  output logic [9:0]  sol_row,
+  output logic [8:0]  sol_col,
+  output logic        sol_first,
+  output logic        sol_last,
+  output logic        sol_job_first,
+  output logic        sol_job_last,
+  output logic [31:0] sol_vector,
+  output logic [5:0]  sol_coarse
+);
+
+  // Two multiply stages, the determinant check, the dividend, 15 quotient bits and the output
+  localparam int STAGES = 20;
+  localparam int QUOTIENT_BITS = 15;
+  localparam int DIVIDE_FIRST = 4;
+
+  logic gated_clk;
+
+  ofe_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (adv | reset),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk)
+  );
+
+  // Carry the tags and the pixel offset down every stage
+  logic [29:0] tags [1:STAGES];
+  logic        valid [1:STAGES];
+
+  always_ff @(posedge gated_clk) begin
+    tags[1] <= {acc_level, acc_row, acc_col, acc_first, acc_last, acc_job_first, acc_job_last, acc_offset};
+    for (int stage = 2; stage <= STAGES; stage++) begin
+      tags[stage] <= tags[stage - 1];
+    end
+    for (int stage = 1; stage <= STAGES; stage++) begin
+      if (reset) begin
+        valid[stage] <= 1'b0;
+      end else if (stage == 1) begin
+        valid[stage] <= acc_valid;
+      end else begin
+        valid[stage] <= valid[stage - 1];
+      end
+    end
+  end
+
+  // Scale the sums down by 256
+  logic signed [21:0] axx;
+  logic signed [21:0] ayy;
+  logic signed [21:0] axy;
+  logic signed [21:0] bx;
+  logic signed [21:0] by;
+
+  assign axx = 22'($signed(acc_sxx) >>> 8);
+  assign ayy = 22'($signed(acc_syy) >>> 8);
+  assign axy = 22'($signed(acc_sxy) >>> 8);
+  assign bx = 22'($signed(acc_sxt) >>> 8);
+  assign by = 22'($signed(acc_syt) >>> 8);
+
+  // Split each multiplier at bit 11 so that a product takes two cycles
+  logic signed [21:0] left [0:5];
+  logic signed [21:0] right [0:5];
+  logic signed [33:0] partial_low [0:5];
+  logic signed [32:0] partial_high [0:5];
+
+  assign left[0] = axx;
+  assign right[0] = ayy;
+  assign left[1] = axy;
+  assign right[1] = axy;
+  assign left[2] = axy;
+  assign right[2] = by;
+  assign left[3] = ayy;
+  assign right[3] = bx;
+  assign left[4] = axy;
+  assign right[4] = bx;
+  assign left[5] = axx;
+  assign right[5] = by;
+
+  always_ff @(posedge gated_clk) begin
+    for (int index = 0; index < 6; index++) begin
+      partial_low[index] <= 34'(left[index]) * $signed({23'd0, right[index][10:0]});
+      partial_high[index] <= 33'(left[index]) * 33'($signed(right[index][21:11]));
+    end
+  end
+
+  // Combine the halves into det, nx and ny
+  logic signed [43:0] product [0:5];
+  logic signed [43:0] det;
+  logic signed [43:0] nx;
+  logic signed [43:0] ny;
+
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      product[index] = 44'(partial_low[index]) + (44'(partial_high[index]) <<< 11);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    det <= product[0] - product[1];
+    nx <= product[2] - product[3];
+    ny <= product[4] - product[5];
+  end
+
+  // Check the determinant and take magnitudes
+  logic        solvable;
+  logic [41:0] divisor;
+  logic [41:0] magnitude [0:1];
+  logic [1:0]  negative;
+
+  always_ff @(posedge gated_clk) begin
+    solvable <= (det > 44'sd0) && (det >= $signed({12'd0, job_threshold, 16'd0}));
+    divisor <= det[41:0];
+    magnitude[0] <= nx[43] ? 42'(-nx) : nx[41:0];
+    magnitude[1] <= ny[43] ? 42'(-ny) : ny[41:0];
+    negative <= {ny[43], nx[43]};
+  end
+
+  // Form the rounded dividend and find the quotients that saturate
+  logic [52:0] rounded [0:1];
+  logic signed [57:0] excess [0:1];
+
+  always_comb begin
+    for (int component = 0; component < 2; component++) begin
+      rounded[component] = {1'b0, magnitude[component], 10'd0} + 53'(divisor[41:1]);
+      excess[component] = $signed({5'd0, rounded[component]}) - $signed({1'b0, divisor, 15'd0});
+    end
+  end
+
+  logic [52:0] dividend [0:1];
+  logic [1:0]  saturated [DIVIDE_FIRST:STAGES-1];
+  logic        usable [DIVIDE_FIRST:STAGES-1];
+  logic [1:0]  sign [DIVIDE_FIRST:STAGES-1];
+  logic [41:0] divisor_stage [DIVIDE_FIRST:STAGES-2];
+
+  always_ff @(posedge gated_clk) begin
+    for (int component = 0; component < 2; component++) begin
+      dividend[component] <= rounded[component];
+      saturated[DIVIDE_FIRST][component] <= !excess[component][57];
+    end
+    usable[DIVIDE_FIRST] <= solvable;
+    sign[DIVIDE_FIRST] <= negative;
+    divisor_stage[DIVIDE_FIRST] <= divisor;
+    for (int stage = DIVIDE_FIRST + 1; stage < STAGES; stage++) begin
+      saturated[stage] <= saturated[stage - 1];
+      usable[stage] <= usable[stage - 1];
+      sign[stage] <= sign[stage - 1];
+    end
+    for (int stage = DIVIDE_FIRST + 1; stage < STAGES - 1; stage++) begin
+      divisor_stage[stage] <= divisor_stage[stage - 1];
+    end
+  end
+
+  // Divide by restoring subtraction, one quotient bit a stage
+  for (genvar step = 0; step < QUOTIENT_BITS; step++) begin : g_divide
+    localparam int BIT = QUOTIENT_BITS - 1 - step;
+    localparam int WIDTH_IN = (43 + BIT < 53) ? 43 + BIT : 53;
+    localparam int WIDTH_OUT = (42 + BIT < 53) ? 42 + BIT : 53;
+    localparam int TRIAL_WIDTH = (WIDTH_IN - BIT > 42) ? WIDTH_IN - BIT + 1 : 43;
+
+    logic [WIDTH_IN-1:0] remainder_in [0:1];
+    logic [step:0]       quotient [0:1];
+
+    for (genvar component = 0; component < 2; component++) begin : g_component
+      logic [TRIAL_WIDTH-1:0] trial;
+      logic [WIDTH_IN-1:0]    reduced;
+      logic                   fits;
+
+      if (step == 0) begin : g_first
+        assign remainder_in[component] = dividend[component];
+      end else begin : g_next
+        assign remainder_in[component] = g_divide[step - 1].g_component[component].g_keep.remainder;
+      end
+
+      assign trial = TRIAL_WIDTH'(remainder_in[component][WIDTH_IN-1:BIT]) - TRIAL_WIDTH'(divisor_stage[DIVIDE_FIRST + step]);
+      assign fits = !trial[TRIAL_WIDTH-1];
+
+      if (BIT > 0) begin : g_low
+        assign reduced = {trial[WIDTH_IN-BIT-1:0], remainder_in[component][BIT-1:0]};
+      end else begin : g_last
+        assign reduced = trial[WIDTH_IN-1:0];
+      end
+
+      // Drop the remainder after the last bit, which nothing reads
+      if (BIT > 0) begin : g_keep
+        logic [WIDTH_OUT-1:0] remainder;
+
+        always_ff @(posedge gated_clk) begin
+          remainder <= fits ? reduced[WIDTH_OUT-1:0] : remainder_in[component][WIDTH_OUT-1:0];
+        end
+      end
+
+      if (step == 0) begin : g_top_bit
+        always_ff @(posedge gated_clk) begin
+          quotient[component] <= fits;
+        end
+      end else begin : g_more_bits
+        always_ff @(posedge gated_clk) begin
+          quotient[component] <= {g_divide[step - 1].quotient[component], fits};
+        end
+      end
+    end
+  end
+
+  // Apply sign, saturation, invalid code and the coarse offset
+  logic [14:0]        result [0:1];
+  logic signed [15:0] residual [0:1];
+  logic signed [2:0]  offset [0:1];
+  logic signed [16:0] combined [0:1];
+  logic signed [15:0] final_value [0:1];
+  logic signed [16:0] rounded_offset [0:1];
+  logic signed [2:0]  coarse [0:1];
+
+  assign offset[0] = $signed(tags[STAGES - 1][2:0]);
+  assign offset[1] = $signed(tags[STAGES - 1][5:3]);
+
+  always_comb begin
+    for (int component = 0; component < 2; component++) begin
+      result[component] = saturated[STAGES - 1][component] ? 15'h7fff : g_divide[QUOTIENT_BITS - 1].quotient[component];
+      residual[component] = sign[STAGES - 1][component] ? -$signed({1'b0, result[component]}) : $signed({1'b0, result[component]});
+      combined[component] = 17'(residual[component]) + (17'(offset[component]) <<< 9);
+      if (combined[component] > 17'sd32767) begin
+        final_value[component] = 16'sd32767;
+      end else if (combined[component] < -17'sd32767) begin
+        final_value[component] = -16'sd32767;
+      end else begin
+        final_value[component] = combined[component][15:0];
+      end
+      rounded_offset[component] = (17'(residual[component]) + 17'sd128) >>> 8;
+      if (rounded_offset[component] > 17'sd2) begin
+        coarse[component] = 3'sd2;
+      end else if (rounded_offset[component] < -17'sd2) begin
+        coarse[component] = -3'sd2;
+      end else begin
+        coarse[component] = rounded_offset[component][2:0];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (usable[STAGES - 1]) begin
+      sol_vector <= {final_value[1], final_value[0]};
+      sol_coarse <= {coarse[1], coarse[0]};
+    end else begin
+      sol_vector <= 32'h8000_8000;
+      sol_coarse <= 6'd0;
+    end
+  end
+
+  assign sol_valid = valid[STAGES];
+  assign sol_level = tags[STAGES][29];
+  assign sol_row = tags[STAGES][28:19];
+  assign sol_col = tags[STAGES][18:10];
+  assign sol_first = tags[STAGES][9];
+  assign sol_last = tags[STAGES][8];
+  assign sol_job_first = tags[STAGES][7];
+  assign sol_job_last = tags[STAGES][6];
+
+endmodule
