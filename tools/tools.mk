@@ -1,0 +1,19 @@
+# Tool commands
+
+SYNTH_CMD := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+SIM_CMD := poppy
+EQUIV_CMD := eqcheck
+
+# Synthesis
+SYNTH_THREADS ?= 4
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_ENV = SYNTH_TOP=ofe SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(SYNTH_DIR) \
+	SYNTH_SDC=constraints/ofe_func.sdc SRAM_VIEWS=$(SRAM_VIEWS) \
+	TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp
+SYNTH_RUN = $(SYNTH_ENV) $(SYNTH_CMD) $(SYNTH_SCRIPT)
+
+# Layout
+FLOW_ENV = OPENROAD_EXE=$(PNR_EXE)
+PNR_RUN = $(PNR_EXE) -exit -no_init
