@@ -1,0 +1,35 @@
+# Floorplan geometry and scan cells
+
+# Fixed sizes of the floorplan, in um
+set ::ofe_halo 10.0
+set ::ofe_margin_ew 10.0
+set ::ofe_margin_north 20.0
+set ::ofe_west_strip 20.0
+set ::ofe_channel 60.0
+set ::ofe_east_strip 40.0
+set ::ofe_flow_gap 40.0
+set ::ofe_row_height 2.72
+set ::ofe_site_width 0.46
+set ::ofe_trim_b 0.03
+
+proc ofe_um {dbu} { expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])} }
+proc ofe_dbu {um} { expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])} }
+
+# Return the SRAM instances of one master, in index order
+proc ofe_srams {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# Return the scan twin of a flop master, or an empty string
+proc ofe_scan_twin {master_name} {
+  if {![regexp {^(sky130_fd_sc_hd__)(e?df\w+)$} $master_name -> lib cell]} { return "" }
+  set twin ${lib}s$cell
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+  return $twin
+}

@@ -1,0 +1,49 @@
+# Layout settings
+
+export DESIGN_NAME = ofe
+export DESIGN_NICKNAME = ofe
+export PLATFORM = sky130hd
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/ofe.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ofe_func.sdc
+export OFE_SCAN_FREE = 1
+
+# Macros and corners
+SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	$(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+	$(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+export ADDITIONAL_GDS = $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+	$(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 0.15
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# Halos are cut out of the rows (tapcell.tcl); halos here would also make
+# the placer keep cells out of the channels, where the capture registers belong
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export OFE_DIE_WIDTH ?=
+export OFE_DIE_HEIGHT ?=
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export OFE_SCAN_NETLIST = $(WORK_HOME)/ofe_scan.v
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
