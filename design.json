@@ -18,16 +18,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "axil_clk", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ofe_tb",
-    "files": ["tb/ofe_tb.sv"],
+    "files": [
+      "tb/ofe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -40,15 +62,27 @@
       "+test=core_reset",
       "+test=axil_reset",
       "+test=regs",
-      "+test=flat"
+      "+test=flat",
+      "+test=extremes"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ofe_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ofe_func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ofe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [
