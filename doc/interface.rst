@@ -246,8 +246,8 @@ Registers
      - ``FRAME_CYCLES``
      - RO
      - 0
-     - [23:0] ``clk`` cycles of the last job, from its first input beat to
-       its last output beat, saturating
+     - [23:0] ``clk`` edges from the first input beat of the last job to its
+       last output beat, saturating. Cleared by a core reset.
    * - 0x2C
      - ``ERROR_INFO``
      - RO
@@ -287,12 +287,13 @@ Concurrent requests
      - The job is dropped, with no DONE. BUSY reads 0 and CORE_RESET 1 until
        the core leaves reset. No command is created or lost.
    * - ``axil_rst_n`` alone during a job
-     - Registers reset. The job runs to its end and its DONE is not
-       reported. No command is created.
+     - Registers reset, so STATUS.CAMERA reads 0 while BUSY still reads 1.
+       The job runs to its end and its DONE is not reported. No command is
+       created.
    * - ``s_cur_`` beat and ``s_prv_`` beat of the same column at different
        times
      - Both are taken when the pool has room; the engine pairs them by
        position, not by time.
    * - ``m_flow_tready`` low
-     - The compute pipeline stops within two cycles. Input streams keep
-       filling the pool until it is full.
+     - The compute pipeline stops within two cycles. Input streams fill the
+       pool while banks are free, and may be held until the output moves.

@@ -486,9 +486,11 @@ solvers form one pipeline without internal stalls. One registered enable,
 clock gate (``sky130_fd_sc_hd__sdlclkp`` behind a wrapper), enabled by
 ``adv`` or the core reset, with the test enable on ``scan_en``. ``ofe_out``
 drops ``adv`` while its skid buffer cannot take the beats still in flight.
-SRAM read addresses come from gated registers, so a stalled read repeats the
-same address and the held capture register loads the right word when the
-pipeline moves on. The write side of the pool runs on the free clock.
+While ``adv`` is low, each SRAM read port repeats the read of the last
+advancing cycle, so that the held capture register loads the right word when
+the pipeline moves on. The write side of the pool runs on the free clock and
+takes port 0 of a bank only where the read side leaves it free, so writes can
+wait while the pipeline is stalled.
 
 Line-buffer pool
 ~~~~~~~~~~~~~~~~
@@ -548,11 +550,12 @@ capture registers stand in the channel within about 150 um of their bank.
 Warped fetch
 ~~~~~~~~~~~~
 
-Line-buffer words are read two words ahead of the flow SRAM read of the same
-column pair, in a fixed lockstep. From the flow SRAM read to the pixels at
-the gradient inputs takes at most six cycles: the read, the doubling and
-clamping of the offset, its fan-out to the 21 warped rows, and the row and
-column select. An assertion in ``ofe_linebuf`` checks that latency.
+Line-buffer words are read in a fixed lockstep with the flow SRAM read of
+the same column pair, so that the line-buffer read latency lies outside the
+warp path. From the flow SRAM read to the pixels at the gradient inputs takes
+exactly six advancing cycles: the read, the doubling and clamping of the
+offset, its fan-out to the 21 warped rows, and the row and column select. An
+assertion in ``ofe_linebuf`` checks that latency.
 
 Flow SRAM
 ~~~~~~~~~
@@ -561,10 +564,10 @@ The flow SRAM holds two coarse rows of offsets, one being written and one
 being read. Word ``m`` of row ``q`` lies at address ``128 (q mod 2) + m`` and
 holds the offsets of coarse local columns ``2m`` and ``2m+1``, 3 bits a
 component (bits 2:0 ``cx`` and 5:3 ``cy`` of the even column, bits 8:6 and
-11:9 of the odd one). Fine row ``2q`` starts only after the first offset of
-coarse row ``q`` has been written. Coarse rows write two columns a cycle and
-fine rows read one, so every later read also follows its write, at any stripe
-width.
+11:9 of the odd one). Fine row ``2q`` starts only after word 4 of coarse row
+``q``, which holds column 9, the first that fine rows read, has been written.
+Coarse rows write two columns a cycle without gaps and fine rows read one, so
+every later read also follows its write, at any stripe width.
 
 The accumulator and solver latency must stay under about 60 cycles, so that
 at full width the wait above costs nothing.
