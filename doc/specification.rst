@@ -483,8 +483,9 @@ Pipeline advance
 The read side of the pool, the gradient array, the accumulators and the
 solvers form one pipeline without internal stalls. One registered enable,
 ``adv``, advances all of it. Each unit clocks these registers from its own
-clock gate (``sky130_fd_sc_hd__sdlclkp`` behind a wrapper), enabled by
-``adv`` or the core reset, with the test enable on ``scan_en``. ``ofe_out``
+clock gates (``sky130_fd_sc_hd__sdlclkp`` behind a wrapper), enabled by
+``adv``, or by ``adv`` and a stage's own condition, or the core reset, with
+the test enable on ``scan_en``. ``ofe_out``
 drops ``adv`` while its skid buffer cannot take the beats still in flight.
 While ``adv`` is low, each SRAM read port repeats the read of the last
 advancing cycle, so that the held capture register loads the right word when
@@ -553,9 +554,9 @@ Warped fetch
 Line-buffer words are read in a fixed lockstep with the flow SRAM read of
 the same column pair, so that the line-buffer read latency lies outside the
 warp path. From the flow SRAM read to the pixels at the gradient inputs takes
-exactly six advancing cycles: the read, the doubling and clamping of the
-offset, its fan-out to the 21 warped rows, and the row and column select. An
-assertion in ``ofe_linebuf`` checks that latency.
+five advancing cycles, within the limit of six: the read, the doubling and
+clamping of the offset, its fan-out to the warped rows, and one combined row
+and column select. An assertion in ``ofe_linebuf`` checks that latency.
 
 Flow SRAM
 ~~~~~~~~~

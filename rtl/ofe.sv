@@ -424,7 +424,9 @@ module ofe #(
   logic [5:0]  sol_coarse [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    ofe_solver u_solver (
+    ofe_solver #(
+      .TAGS(lane == 0)
+    ) u_solver (
       .clk          (clk),
       .reset        (core_reset),
       .scan_en      (scan_en),

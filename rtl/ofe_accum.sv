@@ -183,7 +183,7 @@ module ofe_accum (
   logic signed [29:0] step_both [0:KINDS-1];
   logic signed [29:0] step_sum [0:KINDS-1];
   logic               step_valid;
-  logic [29:0]        step_tags;
+  logic [23:0]        step_tags;
   logic [5:0]         step_offset_lo;
   logic [5:0]         step_offset_hi;
 
@@ -191,7 +191,7 @@ module ofe_accum (
     step_one <= step_one_next;
     step_both <= step_both_next;
     step_sum <= step_sum_next;
-    step_tags <= column_tags;
+    step_tags <= column_tags[29:6];
     step_offset_lo <= offset_history[3];
     step_offset_hi <= offset_history[2];
     if (reset) begin
@@ -209,7 +209,7 @@ module ofe_accum (
   logic signed [29:0] window_lo [0:KINDS-1];
   logic               step_first;
 
-  assign step_first = step_tags[9];
+  assign step_first = step_tags[3];
 
   always_comb begin
     for (int kind = 0; kind < KINDS; kind++) begin
@@ -236,7 +236,7 @@ module ofe_accum (
     end
   end
 
-  logic [29:0] output_tags;
+  logic [23:0] output_tags;
 
   always_ff @(posedge gated_clk) begin
     acc_sxx_lo <= window_lo[0];
@@ -262,12 +262,12 @@ module ofe_accum (
   assign acc_syt_hi = window_sum[4];
 
   // Report the column of the lower lane's window, five left of the entering pair
-  assign acc_level = output_tags[29];
-  assign acc_row = output_tags[28:19];
-  assign acc_col = output_tags[18:10] - 9'd5;
-  assign acc_first = output_tags[9];
-  assign acc_last = output_tags[8];
-  assign acc_job_first = output_tags[7];
-  assign acc_job_last = output_tags[6];
+  assign acc_level = output_tags[23];
+  assign acc_row = output_tags[22:13];
+  assign acc_col = output_tags[12:4] - 9'd5;
+  assign acc_first = output_tags[3];
+  assign acc_last = output_tags[2];
+  assign acc_job_first = output_tags[1];
+  assign acc_job_last = output_tags[0];
 
 endmodule

@@ -110,21 +110,31 @@ module ofe_gradient (
     end
   end
 
-  logic [29:0] product_tags;
+  // Keep 18 bits of the products with It, since |Ix It| stays below 2^17, and copy the sign to the port
+  logic signed [17:0] product_xt [0:POINTS-1];
+  logic signed [17:0] product_yt [0:POINTS-1];
+  logic [29:0]        product_tags;
 
   always_ff @(posedge gated_clk) begin
     for (int point = 0; point < POINTS; point++) begin
       grad_xx[18 * point +: 18] <= square_x[point][17:0];
       grad_yy[18 * point +: 18] <= square_y[point][17:0];
       grad_xy[19 * point +: 19] <= cross_xy[point][18:0];
-      grad_xt[19 * point +: 19] <= cross_xt[point][18:0];
-      grad_yt[19 * point +: 19] <= cross_yt[point][18:0];
+      product_xt[point] <= cross_xt[point][17:0];
+      product_yt[point] <= cross_yt[point][17:0];
     end
     product_tags <= difference_tags;
     if (reset) begin
       grad_valid <= 1'b0;
     end else begin
       grad_valid <= difference_valid;
+    end
+  end
+
+  always_comb begin
+    for (int point = 0; point < POINTS; point++) begin
+      grad_xt[19 * point +: 19] = 19'(product_xt[point]);
+      grad_yt[19 * point +: 19] = 19'(product_yt[point]);
     end
   end
 

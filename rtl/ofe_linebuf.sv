@@ -67,13 +67,13 @@ module ofe_linebuf (
 
   // Address of one row port: base + slot * words per bank + word / 12
   function automatic logic [8:0] row_address(input logic level, input logic previous, input logic [4:0] first_slot,
-                                             input int index, input logic [2:0] line);
+                                             input logic [4:0] index, input logic [2:0] line);
     logic [5:0] slot;
     logic [5:0] slots;
     logic [8:0] base;
     slots = level ? 6'd14 : (previous ? 6'd22 : 6'd26);
     base  = level ? (previous ? 9'd330 : 9'd288) : (previous ? 9'd156 : 9'd0);
-    slot  = {1'b0, first_slot} + 6'(index);
+    slot  = {1'b0, first_slot} + {1'b0, index};
     if (slot >= slots) begin
       slot = slot - slots;
     end
@@ -86,12 +86,14 @@ module ofe_linebuf (
     return base + {1'b0, slot, 2'b0} + {2'b0, slot, 1'b0} + {6'b0, line};
   endfunction
 
-  // Stage 1: addresses of the 34 row ports for the slot's word
+  // Stage 1: the slot's line in the banks and the bank of its first row port
   logic       t1_read;
   logic       t1_phase;
+  logic       t1_level;
   logic [3:0] t1_first_bank;
-  logic [8:0] cur_address [CUR_ROWS];
-  logic [8:0] prv_address [PRV_ROWS];
+  logic [4:0] t1_cur_slot;
+  logic [4:0] t1_prv_slot;
+  logic [2:0] t1_line;
   logic [2:0] word_line;
   logic [3:0] word_bank;
 
@@ -115,15 +117,13 @@ module ofe_linebuf (
       t1_phase      <= issue_phase;
       t1_first_bank <= rotate(int'(word_bank), issue_bank);
     end
-    for (int port = 0; port < CUR_ROWS; port++) begin
-      cur_address[port] <= row_address(issue_level, 1'b0, issue_cur_slot, port, word_line);
-    end
-    for (int port = 0; port < PRV_ROWS; port++) begin
-      prv_address[port] <= row_address(issue_level, 1'b1, issue_prv_slot, port, word_line);
-    end
+    t1_level    <= issue_level;
+    t1_cur_slot <= issue_cur_slot;
+    t1_prv_slot <= issue_prv_slot;
+    t1_line     <= word_line;
   end
 
-  // Stage 2: rotate the ports onto the banks
+  // Stage 2: the address of the row port that each bank serves
   // Bank L places after the first bank reads current row L on port 1 in phase 0, previous row (L + 2) mod 12 (row 12 for L = 10) on port 1 in phase 1, and current row L + 12 (previous row 0 for L = 10) on port 0 in phase 1.
   logic       t2_read;
   logic       t2_phase;
@@ -135,6 +135,13 @@ module ofe_linebuf (
   logic [8:0] held_address      [BANKS];
   logic [BANKS-1:0] held_port0_read;
   logic [8:0] held_port0_address [BANKS];
+  logic [3:0] bank_place [BANKS];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_place[bank] = (4'(bank) >= t1_first_bank) ? 4'(bank) - t1_first_bank : 4'(bank) + 4'd12 - t1_first_bank;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -151,22 +158,26 @@ module ofe_linebuf (
       held_read       <= t2_read;
       held_port0_read <= t2_port0_read;
       for (int bank = 0; bank < BANKS; bank++) begin
-        logic [3:0] place;
-        place = (4'(bank) >= t1_first_bank) ? 4'(bank) - t1_first_bank : 4'(bank) + 4'd12 - t1_first_bank;
-        t2_port0_read[bank] <= t1_read && t1_phase && (place <= 4'd8 || place == 4'd10);
+        t2_port0_read[bank] <= t1_read && t1_phase && (bank_place[bank] <= 4'd8 || bank_place[bank] == 4'd10);
       end
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [3:0] place;
-      place = (4'(bank) >= t1_first_bank) ? 4'(bank) - t1_first_bank : 4'(bank) + 4'd12 - t1_first_bank;
+      logic [4:0] port1_row;
+      place = bank_place[bank];
       if (!t1_phase) begin
-        t2_address[bank] <= cur_address[{1'b0, place}];
+        port1_row = {1'b0, place};
       end else if (place == 4'd10) begin
-        t2_address[bank] <= prv_address[12];
+        port1_row = 5'd12;
       end else begin
-        t2_address[bank] <= prv_address[(place >= 4'd10) ? place - 4'd10 : place + 4'd2];
+        port1_row = (place >= 4'd10) ? {1'b0, place} - 5'd10 : {1'b0, place} + 5'd2;
       end
-      t2_port0_address[bank] <= (place == 4'd10) ? prv_address[0] : cur_address[(place <= 4'd8) ? {1'b0, place} + 5'd12 : 5'd20];
+      t2_address[bank] <= row_address(t1_level, t1_phase, t1_phase ? t1_prv_slot : t1_cur_slot, port1_row, t1_line);
+      if (place == 4'd10) begin
+        t2_port0_address[bank] <= row_address(t1_level, 1'b1, t1_prv_slot, 5'd0, t1_line);
+      end else begin
+        t2_port0_address[bank] <= row_address(t1_level, 1'b0, t1_cur_slot, {1'b0, place} + 5'd12, t1_line);
+      end
       held_address[bank]       <= t2_address[bank];
       held_port0_address[bank] <= t2_port0_address[bank];
     end
@@ -256,15 +267,14 @@ module ofe_linebuf (
   end
 
   // Stages 3 and 4: capture the read words
-  logic       t3_read;
-  logic       t3_phase;
-  logic [3:0] t3_first_bank;
-  logic       t4_read;
-  logic       t4_phase;
-  logic [3:0] t4_first_bank;
+  logic        t3_read;
+  logic        t3_phase;
+  logic [3:0]  t3_first_bank;
+  logic        t4_read;
+  logic        t4_phase;
+  logic [3:0]  t4_first_bank;
   logic [31:0] capture1 [BANKS];
   logic [31:0] capture0 [BANKS];
-  logic [31:0] hold     [BANKS];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -283,48 +293,66 @@ module ofe_linebuf (
     for (int bank = 0; bank < BANKS; bank++) begin
       capture1[bank] <= port1_data[bank];
       capture0[bank] <= port0_data[bank];
-      if (t4_read && !t4_phase) begin
-        hold[bank] <= capture1[bank];
+    end
+  end
+
+  // Rotate each capture set once, in four steps, so that word p belongs to the row port at place p
+  logic [31:0] place1 [BANKS];
+  logic [31:0] place0 [BANKS];
+
+  always_comb begin
+    logic [31:0] step1 [BANKS];
+    logic [31:0] step0 [BANKS];
+    for (int place = 0; place < BANKS; place++) begin
+      place1[place] = capture1[place];
+      place0[place] = capture0[place];
+    end
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      for (int place = 0; place < BANKS; place++) begin
+        step1[place] = place1[place];
+        step0[place] = place0[place];
+      end
+      if (t4_first_bank[bit_index]) begin
+        for (int place = 0; place < BANKS; place++) begin
+          place1[place] = step1[(place + (1 << bit_index)) % BANKS];
+          place0[place] = step0[(place + (1 << bit_index)) % BANKS];
+        end
       end
     end
   end
 
-  // Shift each row port's window once per slot, oldest word in bits 31:0
-  logic [127:0] cur_window [CUR_ROWS];
-  logic [127:0] prv_window [PRV_ROWS];
+  // Hold the phase-0 words of port 1 until the load in phase 1
+  logic        hold_clk;
+  logic [31:0] hold [BANKS];
 
-  always_ff @(posedge gated_clk) begin
-    if (t4_read && t4_phase) begin
-      for (int port = 0; port < 12; port++) begin
-        cur_window[port] <= {hold[rotate(port, t4_first_bank)], cur_window[port][127:32]};
-      end
-      for (int port = 12; port < CUR_ROWS; port++) begin
-        cur_window[port] <= {capture0[rotate(port - 12, t4_first_bank)], cur_window[port][127:32]};
-      end
-      prv_window[0]  <= {capture0[rotate(10, t4_first_bank)], prv_window[0][127:32]};
-      prv_window[1]  <= {capture1[rotate(11, t4_first_bank)], prv_window[1][127:32]};
-      prv_window[12] <= {capture1[rotate(10, t4_first_bank)], prv_window[12][127:32]};
-      for (int port = 2; port < 12; port++) begin
-        prv_window[port] <= {capture1[rotate(port - 2, t4_first_bank)], prv_window[port][127:32]};
-      end
+  ofe_clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     ((adv && t4_read && !t4_phase) || reset),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    for (int place = 0; place < BANKS; place++) begin
+      hold[place] <= place1[place];
     end
   end
 
   // Delay the pair tags to the select stages
-  logic [6:0] tag_valid;
-  logic       tag_level     [7];
-  logic [9:0] tag_row       [7];
-  logic [8:0] tag_col       [7];
-  logic       tag_first     [7];
-  logic       tag_last      [7];
-  logic       tag_job_first [7];
-  logic       tag_job_last  [7];
+  logic [5:0] tag_valid;
+  logic       tag_level     [6];
+  logic [9:0] tag_row       [6];
+  logic [8:0] tag_col       [6];
+  logic       tag_first     [6];
+  logic       tag_last      [6];
+  logic       tag_job_first [6];
+  logic       tag_job_last  [6];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[5:0], issue_pair};
+      tag_valid <= {tag_valid[4:0], issue_pair};
     end
     tag_level[0]     <= issue_level;
     tag_row[0]       <= issue_row;
@@ -333,7 +361,7 @@ module ofe_linebuf (
     tag_last[0]      <= issue_last;
     tag_job_first[0] <= issue_job_first;
     tag_job_last[0]  <= issue_job_last;
-    for (int stage = 1; stage < 7; stage++) begin
+    for (int stage = 1; stage < 6; stage++) begin
       tag_level[stage]     <= tag_level[stage - 1];
       tag_row[stage]       <= tag_row[stage - 1];
       tag_col[stage]       <= tag_col[stage - 1];
@@ -344,107 +372,216 @@ module ofe_linebuf (
     end
   end
 
-  // Stage 5: warp offset, column and row selects with the clamp at the frame's top and bottom
-  logic [3:0] column_select;
-  logic [3:0] prv_column_select;
-  logic [4:0] cur_select [WIN_ROWS];
-  logic [3:0] prv_select [WIN_ROWS];
+  // Clamp the rows at the frame's top and bottom as the words enter the windows
+  // Ports above the middle one can only lie above the frame and the others only below it, so each port has one clamp.
+  logic [3:0] cur_low;
+  logic [3:0] cur_high;
+  logic [9:0] cur_above;
+  logic [9:0] cur_below;
+  logic [2:0] prv_low;
+  logic [2:0] prv_high;
+  logic [5:0] prv_above;
+  logic [5:0] prv_below;
+
+  always_ff @(posedge gated_clk) begin
+    logic [9:0]  level_rows;
+    logic [9:0]  row;
+    logic [10:0] below;
+    row        = tag_row[2];
+    level_rows = tag_level[2] ? {1'b0, job_rows[10:2]} : job_rows[10:1];
+    below      = {1'b0, level_rows} - 11'd1 - {1'b0, row};
+    cur_low    <= (row < 10'd10) ? 4'd10 - 4'(row) : 4'd0;
+    cur_high   <= (below < 11'd10) ? 4'(below) : 4'd10;
+    prv_low    <= (row < 10'd6) ? 3'd6 - 3'(row) : 3'd0;
+    prv_high   <= (below < 11'd6) ? 3'(below) : 3'd6;
+    for (int port = 0; port < 10; port++) begin
+      cur_above[port] <= (row < 10'(10 - port));
+      cur_below[port] <= (below < 11'(port + 1));
+    end
+    for (int port = 0; port < 6; port++) begin
+      prv_above[port] <= (row < 10'(6 - port));
+      prv_below[port] <= (below < 11'(port + 1));
+    end
+  end
+
+  logic [31:0] cur_word [CUR_ROWS];
+  logic [31:0] prv_word [PRV_ROWS];
+
+  always_comb begin
+    logic [31:0] cur_raw [CUR_ROWS];
+    logic [31:0] prv_raw [PRV_ROWS];
+    logic [31:0] cur_top;
+    logic [31:0] cur_bottom;
+    logic [31:0] prv_top;
+    logic [31:0] prv_bottom;
+    for (int port = 0; port < 12; port++) begin
+      cur_raw[port] = hold[port];
+    end
+    for (int port = 12; port < CUR_ROWS; port++) begin
+      cur_raw[port] = place0[port - 12];
+    end
+    prv_raw[0] = place0[10];
+    prv_raw[1] = place1[11];
+    for (int port = 2; port < PRV_ROWS; port++) begin
+      prv_raw[port] = place1[port - 2];
+    end
+
+    // Pick the first and last rows of the frame
+    cur_top    = cur_raw[10];
+    cur_bottom = cur_raw[10];
+    for (int index = 1; index < 10; index++) begin
+      if (cur_low == 4'(index)) begin
+        cur_top = cur_raw[index];
+      end
+      if (cur_high == 4'(index)) begin
+        cur_bottom = cur_raw[10 + index];
+      end
+    end
+    prv_top    = prv_raw[6];
+    prv_bottom = prv_raw[6];
+    for (int index = 1; index < 6; index++) begin
+      if (prv_low == 3'(index)) begin
+        prv_top = prv_raw[index];
+      end
+      if (prv_high == 3'(index)) begin
+        prv_bottom = prv_raw[6 + index];
+      end
+    end
+
+    for (int port = 0; port < CUR_ROWS; port++) begin
+      cur_word[port] = cur_raw[port];
+    end
+    for (int port = 0; port < 10; port++) begin
+      if (cur_above[port]) begin
+        cur_word[port] = cur_top;
+      end
+      if (cur_below[port]) begin
+        cur_word[port + 11] = cur_bottom;
+      end
+    end
+    for (int port = 0; port < PRV_ROWS; port++) begin
+      prv_word[port] = prv_raw[port];
+    end
+    for (int port = 0; port < 6; port++) begin
+      if (prv_above[port]) begin
+        prv_word[port] = prv_top;
+      end
+      if (prv_below[port]) begin
+        prv_word[port + 7] = prv_bottom;
+      end
+    end
+  end
+
+  // Shift the windows by two columns in each cycle of a slot, and load the slot's word with the second shift
+  // Both pairs of a slot then find their columns at the same place, which halves the column selects.
+  // Current windows keep bytes 1 to 15 of the four words and previous windows bytes 5 to 15, since no select reaches the others.
+  logic         window_load;
+  logic         window_loaded;
+  logic         window_clk;
+  logic [119:0] cur_window [CUR_ROWS];
+  logic [87:0]  prv_window [PRV_ROWS];
+
+  assign window_load = t4_read && t4_phase;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      window_loaded <= 1'b0;
+    end else begin
+      window_loaded <= window_load;
+    end
+  end
+
+  ofe_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     ((adv && (window_load || window_loaded)) || reset),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int port = 0; port < CUR_ROWS; port++) begin
+      cur_window[port] <= {cur_word[port][31:16], window_load ? cur_word[port][15:0] : cur_window[port][119:104],
+                           cur_window[port][103:16]};
+    end
+    for (int port = 0; port < PRV_ROWS; port++) begin
+      prv_window[port] <= {prv_word[port][31:16], window_load ? prv_word[port][15:0] : prv_window[port][87:72],
+                           prv_window[port][71:16]};
+    end
+  end
+
+  // Stage 5: column and row selects of the pair
+  // Current column codes 0 to 4 start a fine pair at window byte 2c + 1, and code 5 starts a coarse pair at byte 10.
+  logic [2:0] cur_column;
+  logic       prv_column;
+  logic [2:0] row_shift;
   logic [5:0] select_offset;
 
   always_ff @(posedge gated_clk) begin
     logic signed [3:0] dx;
-    logic signed [5:0] dy;
-    logic [9:0]  level_rows;
-    logic [9:0]  row;
-    logic [10:0] below;
-    logic [4:0]  cur_low;
-    logic [4:0]  cur_high;
-    logic [3:0]  prv_low;
-    logic [3:0]  prv_high;
-
-    row        = tag_row[4];
-    level_rows = tag_level[4] ? {1'b0, job_rows[10:2]} : job_rows[10:1];
-    dx         = tag_level[4] ? 4'sd0 : {flow_offset[2], flow_offset[2:0]};
-    dy         = tag_level[4] ? 6'sd0 : {{3{flow_offset[5]}}, flow_offset[5:3]};
-    below      = {1'b0, level_rows} - 11'd1 - {1'b0, row};
-    cur_low    = (row < 10'd10) ? 5'd10 - 5'(row) : 5'd0;
-    cur_high   = (below < 11'd10) ? 5'd10 + 5'(below) : 5'd20;
-    prv_low    = (row < 10'd6) ? 4'd6 - 4'(row) : 4'd0;
-    prv_high   = (below < 11'd6) ? 4'd6 + 4'(below) : 4'd12;
-
+    logic signed [3:0] dy;
+    dx = {flow_offset[2], flow_offset[2:0]};
+    dy = {flow_offset[5], flow_offset[5:3]};
     if (tag_level[4]) begin
-      column_select     <= tag_col[4][1] ? 4'd10 : 4'd12;
-      prv_column_select <= tag_col[4][1] ? 4'd10 : 4'd12;
+      cur_column <= 3'd5;
+      row_shift  <= 3'd2;
     end else begin
-      column_select     <= 4'((tag_col[4][1] ? 5 : 7) + 2 * dx);
-      prv_column_select <= tag_col[4][1] ? 4'd5 : 4'd7;
+      cur_column <= 3'(4'sd2 + dx);
+      row_shift  <= 3'(4'sd2 + dy);
     end
+    prv_column    <= tag_level[4];
     select_offset <= tag_level[4] ? 6'd0 : flow_offset;
-
-    for (int line = 0; line < WIN_ROWS; line++) begin
-      logic signed [5:0] index;
-      index = 6'(line + 4) + 2 * dy;
-      if (index < $signed({1'b0, cur_low})) begin
-        cur_select[line] <= cur_low;
-      end else if (index > $signed({1'b0, cur_high})) begin
-        cur_select[line] <= cur_high;
-      end else begin
-        cur_select[line] <= index[4:0];
-      end
-      if (4'(line) < prv_low) begin
-        prv_select[line] <= prv_low;
-      end else if (4'(line) > prv_high) begin
-        prv_select[line] <= prv_high;
-      end else begin
-        prv_select[line] <= 4'(line);
-      end
-    end
   end
 
-  // Stage 6: column select in every row port
+  // Stage 6: column select in every row port, then the row shift of the warp
   logic [31:0] cur_columns [CUR_ROWS];
   logic [31:0] prv_columns [PRV_ROWS];
-  logic [4:0]  cur_rows [WIN_ROWS];
-  logic [3:0]  prv_rows [WIN_ROWS];
-  logic [5:0]  rows_offset;
 
-  always_ff @(posedge gated_clk) begin
+  always_comb begin
     for (int port = 0; port < CUR_ROWS; port++) begin
-      cur_columns[port] <= cur_window[port][8 * column_select +: 32];
+      case (cur_column)
+        3'd0:    cur_columns[port] = cur_window[port][31:0];
+        3'd1:    cur_columns[port] = cur_window[port][47:16];
+        3'd2:    cur_columns[port] = cur_window[port][63:32];
+        3'd3:    cur_columns[port] = cur_window[port][79:48];
+        3'd4:    cur_columns[port] = cur_window[port][95:64];
+        default: cur_columns[port] = cur_window[port][103:72];
+      endcase
     end
     for (int port = 0; port < PRV_ROWS; port++) begin
-      prv_columns[port] <= prv_window[port][8 * prv_column_select +: 32];
+      prv_columns[port] = prv_column ? prv_window[port][71:40] : prv_window[port][31:0];
     end
-    cur_rows    <= cur_select;
-    prv_rows    <= prv_select;
-    rows_offset <= select_offset;
   end
 
-  // Stage 7: row select into the window bus
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       win_valid <= 1'b0;
     end else begin
-      win_valid <= tag_valid[6];
+      win_valid <= tag_valid[5];
     end
-    win_level     <= tag_level[6];
-    win_row       <= tag_row[6];
-    win_col       <= tag_col[6];
-    win_first     <= tag_first[6];
-    win_last      <= tag_last[6];
-    win_job_first <= tag_job_first[6];
-    win_job_last  <= tag_job_last[6];
-    win_offset    <= rows_offset;
+    win_level     <= tag_level[5];
+    win_row       <= tag_row[5];
+    win_col       <= tag_col[5];
+    win_first     <= tag_first[5];
+    win_last      <= tag_last[5];
+    win_job_first <= tag_job_first[5];
+    win_job_last  <= tag_job_last[5];
+    win_offset    <= select_offset;
     for (int line = 0; line < WIN_ROWS; line++) begin
-      win_cur[32 * line +: 32] <= cur_columns[cur_rows[line]];
-      win_prv[32 * line +: 32] <= prv_columns[prv_rows[line]];
+      case (row_shift)
+        3'd0:    win_cur[32 * line +: 32] <= cur_columns[line];
+        3'd1:    win_cur[32 * line +: 32] <= cur_columns[line + 2];
+        3'd2:    win_cur[32 * line +: 32] <= cur_columns[line + 4];
+        3'd3:    win_cur[32 * line +: 32] <= cur_columns[line + 6];
+        default: win_cur[32 * line +: 32] <= cur_columns[line + 8];
+      endcase
+      win_prv[32 * line +: 32] <= prv_columns[line];
     end
   end
 
-  // Check the warped-fetch latency: a pair read from the flow SRAM reaches the window bus six advancing cycles later
+  // Check the warped-fetch latency: a pair read from the flow SRAM reaches the window bus five advancing cycles later
   property warp_latency;
     @(posedge gated_clk) disable iff (reset)
-    $past(flow_read, 6) |-> (win_valid && (win_level == 1'b0));
+    $past(flow_read, 5) |-> (win_valid && (win_level == 1'b0));
   endproperty
 
   assert property (warp_latency);

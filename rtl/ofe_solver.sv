@@ -1,5 +1,7 @@
 // Solver lane
-module ofe_solver (
+module ofe_solver #(
+  parameter bit TAGS = 1
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -31,10 +33,10 @@ module ofe_solver (
   output logic [5:0]  sol_coarse
 );
 
-  // Two multiply stages, the determinant check, the dividend, 15 quotient bits and the output
-  localparam int STAGES = 20;
+  // Input capture, two multiply stages, the determinant check, the dividend, 15 quotient bits and the output
+  localparam int STAGES = 21;
   localparam int QUOTIENT_BITS = 15;
-  localparam int DIVIDE_FIRST = 4;
+  localparam int DIVIDE_FIRST = 5;
 
   logic gated_clk;
 
@@ -45,44 +47,65 @@ module ofe_solver (
     .gated_clk  (gated_clk)
   );
 
-  // Carry the tags and the pixel offset down every stage
-  logic [29:0] tags [1:STAGES];
-  logic        valid [1:STAGES];
+  // Carry the pixel offset down every stage
+  logic [5:0] offset_stage [1:STAGES-1];
 
   always_ff @(posedge gated_clk) begin
-    tags[1] <= {acc_level, acc_row, acc_col, acc_first, acc_last, acc_job_first, acc_job_last, acc_offset};
-    for (int stage = 2; stage <= STAGES; stage++) begin
-      tags[stage] <= tags[stage - 1];
-    end
-    for (int stage = 1; stage <= STAGES; stage++) begin
-      if (reset) begin
-        valid[stage] <= 1'b0;
-      end else if (stage == 1) begin
-        valid[stage] <= acc_valid;
-      end else begin
-        valid[stage] <= valid[stage - 1];
-      end
+    offset_stage[1] <= acc_offset;
+    for (int stage = 2; stage < STAGES; stage++) begin
+      offset_stage[stage] <= offset_stage[stage - 1];
     end
   end
 
-  // Scale the sums down by 256
+  // Carry the tags only where the lane reports them
+  if (TAGS) begin : g_tags
+    logic [23:0] tags [1:STAGES];
+    logic        valid [1:STAGES];
+
+    always_ff @(posedge gated_clk) begin
+      tags[1] <= {acc_level, acc_row, acc_col, acc_first, acc_last, acc_job_first, acc_job_last};
+      for (int stage = 2; stage <= STAGES; stage++) begin
+        tags[stage] <= tags[stage - 1];
+      end
+      for (int stage = 1; stage <= STAGES; stage++) begin
+        if (reset) begin
+          valid[stage] <= 1'b0;
+        end else if (stage == 1) begin
+          valid[stage] <= acc_valid;
+        end else begin
+          valid[stage] <= valid[stage - 1];
+        end
+      end
+    end
+
+    assign sol_valid = valid[STAGES];
+    assign {sol_level, sol_row, sol_col, sol_first, sol_last, sol_job_first, sol_job_last} = tags[STAGES];
+  end else begin : g_no_tags
+    assign sol_valid = 1'b0;
+    assign {sol_level, sol_row, sol_col, sol_first, sol_last, sol_job_first, sol_job_last} = '0;
+  end
+
+  // Capture the sums scaled down by 256, so that the wires from the accumulators get a cycle of their own
   logic signed [21:0] axx;
   logic signed [21:0] ayy;
   logic signed [21:0] axy;
   logic signed [21:0] bx;
   logic signed [21:0] by;
 
-  assign axx = 22'($signed(acc_sxx) >>> 8);
-  assign ayy = 22'($signed(acc_syy) >>> 8);
-  assign axy = 22'($signed(acc_sxy) >>> 8);
-  assign bx = 22'($signed(acc_sxt) >>> 8);
-  assign by = 22'($signed(acc_syt) >>> 8);
+  always_ff @(posedge gated_clk) begin
+    axx <= 22'($signed(acc_sxx) >>> 8);
+    ayy <= 22'($signed(acc_syy) >>> 8);
+    axy <= 22'($signed(acc_sxy) >>> 8);
+    bx <= 22'($signed(acc_sxt) >>> 8);
+    by <= 22'($signed(acc_syt) >>> 8);
+  end
 
-  // Split each multiplier at bit 11 so that a product takes two cycles
+  // Split each multiplier into three parts (bits 7:0, 14:8 and 21:15)
   logic signed [21:0] left [0:5];
   logic signed [21:0] right [0:5];
-  logic signed [33:0] partial_low [0:5];
-  logic signed [32:0] partial_high [0:5];
+  logic signed [29:0] partial_low [0:5];
+  logic signed [28:0] partial_middle [0:5];
+  logic signed [28:0] partial_high [0:5];
 
   assign left[0] = axx;
   assign right[0] = ayy;
@@ -99,12 +122,13 @@ module ofe_solver (
 
   always_ff @(posedge gated_clk) begin
     for (int index = 0; index < 6; index++) begin
-      partial_low[index] <= 34'(left[index]) * $signed({23'd0, right[index][10:0]});
-      partial_high[index] <= 33'(left[index]) * 33'($signed(right[index][21:11]));
+      partial_low[index] <= 30'(left[index]) * $signed({1'b0, right[index][7:0]});
+      partial_middle[index] <= 29'(left[index]) * $signed({1'b0, right[index][14:8]});
+      partial_high[index] <= 29'(left[index]) * 29'($signed(right[index][21:15]));
     end
   end
 
-  // Combine the halves into det, nx and ny
+  // Combine the parts into det, nx and ny
   logic signed [43:0] product [0:5];
   logic signed [43:0] det;
   logic signed [43:0] nx;
@@ -112,7 +136,7 @@ module ofe_solver (
 
   always_comb begin
     for (int index = 0; index < 6; index++) begin
-      product[index] = 44'(partial_low[index]) + (44'(partial_high[index]) <<< 11);
+      product[index] = 44'(partial_low[index]) + (44'(partial_middle[index]) <<< 8) + (44'(partial_high[index]) <<< 15);
     end
   end
 
@@ -136,38 +160,36 @@ module ofe_solver (
     negative <= {ny[43], nx[43]};
   end
 
-  // Form the rounded dividend and find the quotients that saturate
-  logic [52:0] rounded [0:1];
-  logic signed [57:0] excess [0:1];
-
-  always_comb begin
-    for (int component = 0; component < 2; component++) begin
-      rounded[component] = {1'b0, magnitude[component], 10'd0} + 53'(divisor[41:1]);
-      excess[component] = $signed({5'd0, rounded[component]}) - $signed({1'b0, divisor, 15'd0});
-    end
-  end
-
+  // Form the rounded dividend
   logic [52:0] dividend [0:1];
-  logic [1:0]  saturated [DIVIDE_FIRST:STAGES-1];
+  logic [1:0]  saturated [DIVIDE_FIRST+1:STAGES-1];
   logic        usable [DIVIDE_FIRST:STAGES-1];
   logic [1:0]  sign [DIVIDE_FIRST:STAGES-1];
   logic [41:0] divisor_stage [DIVIDE_FIRST:STAGES-2];
 
   always_ff @(posedge gated_clk) begin
     for (int component = 0; component < 2; component++) begin
-      dividend[component] <= rounded[component];
-      saturated[DIVIDE_FIRST][component] <= !excess[component][57];
+      dividend[component] <= {1'b0, magnitude[component], 10'd0} + 53'(divisor[41:1]);
     end
     usable[DIVIDE_FIRST] <= solvable;
     sign[DIVIDE_FIRST] <= negative;
     divisor_stage[DIVIDE_FIRST] <= divisor;
     for (int stage = DIVIDE_FIRST + 1; stage < STAGES; stage++) begin
-      saturated[stage] <= saturated[stage - 1];
       usable[stage] <= usable[stage - 1];
       sign[stage] <= sign[stage - 1];
     end
     for (int stage = DIVIDE_FIRST + 1; stage < STAGES - 1; stage++) begin
       divisor_stage[stage] <= divisor_stage[stage - 1];
+    end
+  end
+
+  // Find the quotients of 32768 and more beside the first quotient bit
+  always_ff @(posedge gated_clk) begin
+    for (int component = 0; component < 2; component++) begin
+      saturated[DIVIDE_FIRST + 1][component] <= {4'd0, dividend[component][52:15]} >= divisor_stage[DIVIDE_FIRST];
+    end
+    for (int stage = DIVIDE_FIRST + 2; stage < STAGES; stage++) begin
+      saturated[stage] <= saturated[stage - 1];
     end
   end
 
@@ -231,8 +253,8 @@ module ofe_solver (
   logic signed [16:0] rounded_offset [0:1];
   logic signed [2:0]  coarse [0:1];
 
-  assign offset[0] = $signed(tags[STAGES - 1][2:0]);
-  assign offset[1] = $signed(tags[STAGES - 1][5:3]);
+  assign offset[0] = $signed(offset_stage[STAGES - 1][2:0]);
+  assign offset[1] = $signed(offset_stage[STAGES - 1][5:3]);
 
   always_comb begin
     for (int component = 0; component < 2; component++) begin
@@ -266,14 +288,5 @@ module ofe_solver (
       sol_coarse <= 6'd0;
     end
   end
-
-  assign sol_valid = valid[STAGES];
-  assign sol_level = tags[STAGES][29];
-  assign sol_row = tags[STAGES][28:19];
-  assign sol_col = tags[STAGES][18:10];
-  assign sol_first = tags[STAGES][9];
-  assign sol_last = tags[STAGES][8];
-  assign sol_job_first = tags[STAGES][7];
-  assign sol_job_last = tags[STAGES][6];
 
 endmodule
