@@ -4,13 +4,20 @@
 set ::ofe_halo 10.0
 set ::ofe_margin_ew 10.0
 set ::ofe_margin_north 20.0
-set ::ofe_west_strip 20.0
+set ::ofe_west_strip 40.0
 set ::ofe_channel 60.0
 set ::ofe_east_strip 40.0
 set ::ofe_flow_gap 40.0
 set ::ofe_row_height 2.72
 set ::ofe_site_width 0.46
 set ::ofe_trim_b 0.03
+
+# Capture register fences: each is half a channel wide and holds the registers of
+# four dout pins. One fence along a whole read edge let placement pull every
+# register to the end nearest the band, up to 430 um from its pin.
+set ::ofe_fence_width 20.0
+set ::ofe_fence_margin 6.0
+set ::ofe_fence_bits 4
 
 proc ofe_um {dbu} { expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])} }
 proc ofe_dbu {um} { expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])} }
@@ -32,4 +39,9 @@ proc ofe_scan_twin {master_name} {
   set twin ${lib}s$cell
   if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
   return $twin
+}
+
+# Tell whether a master is a scan flop, plain (sdfxtp) or with data enable (sedfxtp)
+proc ofe_is_scan_flop {master_name} {
+  regexp {__s(e)?df} $master_name
 }

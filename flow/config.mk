@@ -6,7 +6,7 @@ export PLATFORM = sky130hd
 export FLOW_DIR = $(PROJECT_ROOT)/flow
 
 # Synthesis
-export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/ofe.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/ofe.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ofe_func.sdc
 export OFE_SCAN_FREE = 1
@@ -39,8 +39,13 @@ export OFE_DIE_WIDTH ?=
 export OFE_DIE_HEIGHT ?=
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+# Cap the target that routability inflation may raise the density to, because no
+# part of the band may pass 65% after global placement. Uncapped, it rose to 0.79
+# and the east band reached 71%.
+export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.62
 export OFE_SCAN_NETLIST = $(WORK_HOME)/ofe_scan.v
 
 # Routing

@@ -64,7 +64,7 @@ proc output_net {iterm} {
 # Sort the flops by clock domain
 set domains [dict create clk {} axil_clk {}]
 foreach inst [$block getInsts] {
-  if {![string match *__sdf* [[$inst getMaster] getName]]} continue
+  if {![ofe_is_scan_flop [[$inst getMaster] getName]]} continue
   set port [clock_port [$inst findITerm CLK]]
   if {![dict exists $domains $port]} { error "scan_stitch: [$inst getName] is clocked from '$port'" }
   dict lappend domains $port $inst

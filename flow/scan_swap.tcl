@@ -40,6 +40,6 @@ puts "scan_swap: [llength $flops] flops swapped for their scan twins"
 # Put every scan enable on the scan_en port until the stitch buffers it
 set scan_enable [[ord::get_db_block] findNet scan_en]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match *__sdf* [[$inst getMaster] getName]]} continue
+  if {![ofe_is_scan_flop [[$inst getMaster] getName]]} continue
   [$inst findITerm SCE] connect $scan_enable
 }

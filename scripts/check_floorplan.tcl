@@ -146,6 +146,25 @@ foreach bterm [$block getBTerms] {
 }
 result pins [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] ? [join [lrange $misplaced 0 5] ", "] : "every port on its edge, met2 or met3"}]
 
+# Return the output pin of a buffer, inverter or delay cell (one signal input, one
+# signal output), with 1 where the cell inverts, or nothing for any other cell
+proc pass_through {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} { return {} }
+  set inputs 0
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    switch [[$iterm getMTerm] getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { if {$output ne ""} { return {} }; set output $iterm }
+      default { return {} }
+    }
+  }
+  if {$inputs != 1 || $output eq ""} { return {} }
+  list $output [regexp {inv} [$master getName]]
+}
+
 # Follow a chain net, through buffers and inverter pairs that repair put on it,
 # to the next scan flop or lockup latch, or to the chain's scan_out port
 proc chain_step {net chain depth {inverted 0}} {
@@ -162,18 +181,13 @@ proc chain_step {net chain depth {inverted 0}} {
   }
   if {$depth == 0} { return {} }
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
     if {![$iterm isInputSignal]} continue
-    if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
-      set output [[$inst findITerm X] getNet]
-      set flip 0
-    } elseif {[regexp {__(inv|clkinv)_} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      set flip 1
-    } else continue
-    if {$output eq "NULL"} continue
-    set found [chain_step $output $chain [expr {$depth - 1}] [expr {$inverted ^ $flip}]]
+    set through [pass_through [$iterm getInst]]
+    if {![llength $through]} continue
+    lassign $through output flip
+    set output_net [$output getNet]
+    if {$output_net eq "NULL"} continue
+    set found [chain_step $output_net $chain [expr {$depth - 1}] [expr {$inverted ^ $flip}]]
     if {[llength $found]} { return $found }
   }
   return {}
@@ -181,7 +195,7 @@ proc chain_step {net chain depth {inverted 0}} {
 
 # Scan chains: walk each from scan_in to scan_out
 set flops [lmap inst [$block getInsts] {
-  if {[string match *__sdf* [[$inst getMaster] getName]]} { set inst } else continue
+  if {[regexp {__s(e)?df} [[$inst getMaster] getName]]} { set inst } else continue
 }]
 set stitched [expr {[[$block findBTerm "scan_in\[0\]"] getNet] ne "NULL" && [llength [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms]] > 0}]
 if {!$stitched} {
@@ -194,11 +208,13 @@ if {!$stitched} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set end ""
+    # Allow a deep walk, because repair put eleven buffers and inverters on the
+    # lockup latch's hop from the axil_clk flops to the first clk flop
     while {1} {
-      lassign [chain_step $net $chain 10] kind item
+      lassign [chain_step $net $chain 40] kind item
       if {$kind eq "end"} { set end ok; break }
       if {$kind ne "cell"} break
-      if {[string match *__sdf* [[$item getMaster] getName]]} { dict incr seen [$item getName]; incr length }
+      if {[regexp {__s(e)?df} [[$item getMaster] getName]]} { dict incr seen [$item getName]; incr length }
       set net [[$item findITerm Q] getNet]
       if {$net eq "NULL" || $length > 100000} break
     }

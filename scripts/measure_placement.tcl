@@ -70,32 +70,38 @@ dict for {name region} $regions {
   puts [format "%-18s %10.0f %10.0f %7.1f%% %s" $name $row_area $cell_area $density $mark]
 }
 
-# Return the flops that a net reaches through up to three levels of logic
+# Return the flops whose D pins a net reaches, directly or through buffers and inverters
 proc capture_flops {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *__*df* $master]} {
-      lappend found $inst
-    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[capture_flops [$output getNet] [expr {$depth - 1}]]
-        }
-      }
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+      continue
     }
+    if {$depth == 0} continue
+    set outputs [lmap pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set pin } else continue
+    }]
+    set inputs [lmap pin [$inst getITerms] {
+      if {[$pin isInputSignal]} { set pin } else continue
+    }]
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+    lappend found {*}[capture_flops [[lindex $outputs 0] getNet] [expr {$depth - 1}]]
   }
   lsort -unique $found
 }
 
 # Measure from each SRAM read pin to its capture registers
-puts [format "\n%-40s %6s %10s" sram pins worst_um]
+puts [format "\n%-40s %6s %6s %10s" sram pins flops worst_um]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set worst 0.0
   set pins 0
+  set flops 0
   foreach iterm [$inst getITerms] {
     if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     lassign [box_um [$iterm getBBox]] x1 y1 x2 y2
@@ -105,12 +111,13 @@ foreach inst [$block getInsts] {
       lassign [box_um [$flop getBBox]] fx1 fy1 fx2 fy2
       set distance [expr {abs(($fx1 + $fx2) / 2 - $pin_x) + abs(($fy1 + $fy2) / 2 - $pin_y)}]
       set worst [expr {max($worst, $distance)}]
+      incr flops
     }
     incr pins
   }
   set mark [expr {$worst > $distance_limit ? "MISS" : ""}]
   if {$worst > $distance_limit} { incr misses }
-  puts [format "%-40s %6d %10.1f %s" [$inst getName] $pins $worst $mark]
+  puts [format "%-40s %6d %6d %10.1f %s" [$inst getName] $pins $flops $worst $mark]
 }
 
 puts "\nmeasure_placement: $misses misses"

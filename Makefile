@@ -1,0 +1,39 @@
+# Optical-flow engine
+
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+CONFIG := signoff/ofe.toml
+PYTHON ?= python3
+
+include flow/Makefile.inc
+
+.PHONY: help cases check-model bench early equiv ci
+
+help:
+	@echo "make cases          regenerate the bench cases from the model"
+	@echo "make check-model    run the model's self-checks"
+	@echo "make bench          sign-off groups lock, design and bench"
+	@echo "make synth          synthesis into build/synth"
+	@echo "make place          floorplan, scan and placement into build/flow"
+	@echo "make early          early sign-off on the placed DEF"
+	@echo "make equiv          equivalence of the placed netlist with the RTL"
+	@echo "make ci             everything that CI runs"
+
+# Reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-model:
+	$(PYTHON) model/test_model.py
+
+# Sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+# Constraints and taps on the placed design
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/placed.def
+
+# Every check that CI runs
+ci:
+	scripts/run_checks.sh

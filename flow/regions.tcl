@@ -1,0 +1,125 @@
+# Capture register fences
+
+source $::env(FLOW_DIR)/common.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [ofe_dbu $::ofe_row_height]
+set site_width [ofe_dbu $::ofe_site_width]
+set fence_margin [ofe_dbu $::ofe_fence_margin]
+
+# Return the flops whose D pins a net reaches, directly or through buffers and inverters
+proc capture_flops {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+      continue
+    }
+    if {$depth == 0} continue
+    set outputs [lmap pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set pin } else continue
+    }]
+    set inputs [lmap pin [$inst getITerms] {
+      if {[$pin isInputSignal]} { set pin } else continue
+    }]
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+    lappend found {*}[capture_flops [[lindex $outputs 0] getNet] [expr {$depth - 1}]]
+  }
+  lsort -unique $found
+}
+
+# Snap a coordinate down to the grid of the core's sites or rows
+proc snap {value origin pitch} {
+  expr {$origin + ($value - $origin) / $pitch * $pitch}
+}
+
+# Return the fence's extent across the edge {low high}, a strip beside the macro's halo
+proc across_edge {side macro core} {
+  set halo [ofe_dbu $::ofe_halo]
+  set site_width [ofe_dbu $::ofe_site_width]
+  set row_height [ofe_dbu $::ofe_row_height]
+  set width [ofe_dbu $::ofe_fence_width]
+  switch $side {
+    east  { set low [snap [expr {[$macro xMax] + $halo + $site_width - 1}] [$core xMin] $site_width]
+            set high [expr {$low + $width / $site_width * $site_width}] }
+    west  { set high [snap [expr {[$macro xMin] - $halo}] [$core xMin] $site_width]
+            set low [expr {$high - $width / $site_width * $site_width}] }
+    north { set low [snap [expr {[$macro yMax] + $halo + $row_height - 1}] [$core yMin] $row_height]
+            set high [expr {$low + $width / $row_height * $row_height}] }
+    south { set high [snap [expr {[$macro yMin] - $halo}] [$core yMin] $row_height]
+            set low [expr {$high - $width / $row_height * $row_height}] }
+  }
+  list $low $high
+}
+
+# Fence the capture registers of each read port beside their dout pins
+set fences 0
+set members 0
+set srams [concat [ofe_srams sky130_sram_2kbyte_1rw1r_32x512_8] [ofe_srams sky130_sram_1kbyte_1rw1r_32x256_8]]
+foreach inst $srams {
+  set macro [$inst getBBox]
+  set macro_index [lsearch $srams $inst]
+  foreach port {0 1} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^dout(\d)\[(\d+)\]$} [[$iterm getMTerm] getName] -> pin_port bit]} continue
+      if {$pin_port != $port || [$iterm getNet] eq "NULL"} continue
+      lappend pins [list $bit $iterm]
+    }
+    set pins [lsort -integer -index 0 $pins]
+    if {![llength $pins]} continue
+
+    # Find the macro edge that holds the pins
+    lassign [[lindex $pins 0 1] getAvgXY] - pin_x pin_y
+    set gaps [dict create \
+      west [expr {$pin_x - [$macro xMin]}] east [expr {[$macro xMax] - $pin_x}] \
+      south [expr {$pin_y - [$macro yMin]}] north [expr {[$macro yMax] - $pin_y}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    set vertical [expr {$side in {east west}}]
+    lassign [across_edge $side $macro $core] low high
+    set limits [expr {$vertical ? [list [$core xMin] [$core xMax]] : [list [$core yMin] [$core yMax]]}]
+    if {$low < [lindex $limits 0] || $high > [lindex $limits 1]} {
+      error "regions: no room for the port $port fences of [$inst getName] inside the core"
+    }
+
+    # Cut the edge into groups of pins, each with a fence as long as its pins
+    set placed 0
+    for {set first 0} {$first < [llength $pins]} {incr first $::ofe_fence_bits} {
+      set along {}
+      set flops {}
+      foreach pair [lrange $pins $first [expr {$first + $::ofe_fence_bits - 1}]] {
+        set box [[lindex $pair 1] getBBox]
+        lappend along {*}[expr {$vertical ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+        lappend flops {*}[capture_flops [[lindex $pair 1] getNet] 3]
+      }
+      set flops [lsort -unique $flops]
+      if {![llength $flops]} continue
+      if {$vertical} {
+        set y1 [snap [expr {max([$core yMin], [tcl::mathfunc::min {*}$along] - $fence_margin)}] [$core yMin] $row_height]
+        set y2 [snap [expr {min([$core yMax], [tcl::mathfunc::max {*}$along] + $fence_margin)}] [$core yMin] $row_height]
+        set box [list $low $y1 $high $y2]
+      } else {
+        set x1 [snap [expr {max([$core xMin], [tcl::mathfunc::min {*}$along] - $fence_margin)}] [$core xMin] $site_width]
+        set x2 [snap [expr {min([$core xMax], [tcl::mathfunc::max {*}$along] + $fence_margin)}] [$core xMin] $site_width]
+        set box [list $x1 $low $x2 $high]
+      }
+
+      set name "capture_${macro_index}_${port}_[expr {$first / $::ofe_fence_bits}]"
+      set region [odb::dbRegion_create $block $name]
+      $region setRegionType EXCLUSIVE
+      odb::dbBox_create $region {*}$box
+      set group [odb::dbGroup_create $region $name]
+      foreach flop $flops { $group addInst $flop }
+      incr fences
+      incr placed [llength $flops]
+    }
+    incr members $placed
+    puts "regions: [$inst getName] port $port, $placed flops fenced on its $side edge"
+  }
+}
+puts "regions: $members capture registers in $fences fences"

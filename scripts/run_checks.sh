@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Project checks for CI
+#
+# Each step is a make target with a key. A step that fails passes CI only
+# while its key stands in signoff/pending with its figure and reason.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+steps=(
+  "check-model model"
+  "bench bench"
+  "place placed_setup"
+  "early early"
+  "check-floorplan floorplan"
+  "check-floorplan-bad floorplan_bad_input"
+  "measure-placement placement_density"
+  "equiv equivalence"
+)
+
+passed=0
+failed=0
+known=0
+for entry in "${steps[@]}"; do
+  read -r target key <<< "$entry"
+  echo "check: $target"
+  if make --no-print-directory "$target"; then
+    passed=$((passed + 1))
+    echo "check: $target passed"
+  elif grep -qE "^${key}[[:space:]]" signoff/pending 2>/dev/null; then
+    known=$((known + 1))
+    echo "check: $target failed, listed in signoff/pending as $key"
+  else
+    failed=$((failed + 1))
+    echo "check: $target FAILED"
+  fi
+done
+
+echo "check: $known known misses listed in signoff/pending"
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
