@@ -30,7 +30,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# Write the inner stages, which guide the equivalence checker
+synthesize -stages $out_dir/stages
 
 report_cell_usage -flat > $out_dir/ofe_cells.rpt
 report_design_area >> $out_dir/ofe_cells.rpt
