@@ -6,8 +6,9 @@ CONFIG := signoff/ofe.toml
 PYTHON ?= python3
 
 include flow/Makefile.inc
+include tools/equiv.mk
 
-.PHONY: help cases check-model bench early equiv ci
+.PHONY: help cases check-model bench early ci
 
 help:
 	@echo "make cases          regenerate the bench cases from the model"
@@ -16,7 +17,8 @@ help:
 	@echo "make synth          synthesis into build/synth"
 	@echo "make place          floorplan, scan and placement into build/flow"
 	@echo "make early          early sign-off on the placed DEF"
-	@echo "make equiv          equivalence of the placed netlist with the RTL"
+	@echo "make equiv          equivalence of the synthesized netlist with the RTL"
+	@echo "make equiv-placed   equivalence of the placed netlist with the RTL"
 	@echo "make ci             everything that CI runs"
 
 # Reference model

@@ -41,6 +41,7 @@ export OFE_DIE_HEIGHT ?=
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.60
 # Cap the target that routability inflation may raise the density to, because no
 # part of the band may pass 65% after global placement. Uncapped, it rose to 0.79

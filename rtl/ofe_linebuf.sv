@@ -259,10 +259,16 @@ module ofe_linebuf (
     end
   end
 
+  // Bank numbers stop at 11, so the upper four codes read zero
   always_comb begin
     for (int f = 0; f < 2; f++) begin
       readback_valid[f] = readback_arrived[f];
-      readback_data[f]  = readback_capture[readback_bank[f]];
+      readback_data[f]  = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (readback_bank[f] == 4'(bank)) begin
+          readback_data[f] = readback_capture[bank];
+        end
+      end
     end
   end
 

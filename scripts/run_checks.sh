@@ -15,6 +15,7 @@ steps=(
   "check-floorplan-bad floorplan_bad_input"
   "measure-placement placement_density"
   "equiv equivalence"
+  "equiv-placed equivalence_placed"
 )
 
 passed=0
