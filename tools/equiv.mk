@@ -1,0 +1,74 @@
+# Equivalence with the RTL
+
+EQUIV_DIR := build/equiv
+EQUIV_THREADS ?= 6
+EQUIV_BUDGET_S ?= 600
+EQUIV_PLACED_DB ?= $(ORFS_RESULTS)/3_place.odb
+EQUIV_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/$(name).lib)
+
+# Gate that equiv-bad changes: the first AND-OR of the register read multiplexer that
+# passes a THRESHOLD bit becomes an OR-AND. A read shortly after reset shows the fault,
+# so a counterexample is found in minutes, while a fault deep in the flow datapath
+# (a gradient product) ended inconclusive after 600 s.
+EQUIV_FAULT_FROM := sky130_fd_sc_hd__a22o
+EQUIV_FAULT_TO := sky130_fd_sc_hd__o22a
+EQUIV_FAULT_PINS := A2\(.u_regs\.cfg_threshold\[
+
+.PHONY: equiv equiv-placed equiv-bad
+
+# Prepare a job folder: the reference without scan_out, the synthesis stages, the job
+# file, and a copy of the netlist whose scan_out is a wire. The checker refuses inputs
+# reached through a link or lying in its own folder, so everything goes to in/ below
+# the real path.
+define equiv_prepare
+	@test -d $(SYNTH_DIR)/stages || { echo "equiv: $(SYNTH_DIR)/stages is missing, run synthesis again"; exit 1; }
+	rm -rf $(EQUIV_DIR)/$(1)
+	mkdir -p $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/out
+	TMPDIR=/tmp $(SYNTH_CMD) ref --top ofe $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  --ignore-assertions --remove-port scan_out --findings $(EQUIV_DIR)/$(1)/in/ref.findings \
+	  -o $(EQUIV_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/$(1)/out/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/$(1)/out/ref.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	{ cat tools/equiv.yaml; \
+	  echo "liberty_files: [$$(realpath -e $(EQUIV_LIBS) | paste -sd, -)]"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; } > $(EQUIV_DIR)/$(1)/job.yaml
+	tclsh tools/drop_port.tcl $(2) $(EQUIV_DIR)/$(1)/in/net.v scan_out
+endef
+
+# Run the checker in the real folder and keep its exit status in out/status
+define equiv_run
+	@echo "equiv: proving $(1) against the RTL, at most $(EQUIV_BUDGET_S) s"
+	cd $$(realpath -e $(EQUIV_DIR)/$(1)) && start=$$(date +%s) \
+	  && { $(EQUIV_CMD) --config job.yaml; echo $$? > out/status; } 2>&1 | tee out/run.txt \
+	  && echo "equiv: $(1) took $$(( $$(date +%s) - start )) s, exit $$(cat out/status)"
+endef
+
+# Synthesized netlist
+equiv: $(SYNTH_DIR)/ofe.v
+	$(call equiv_prepare,synthesized,$(SYNTH_DIR)/ofe.v)
+	$(call equiv_run,synthesized)
+	@test "$$(cat $(EQUIV_DIR)/synthesized/out/status)" = 0
+
+# Placed netlist, written from the database, since placement adds repair buffers after the
+# scan chains are stitched
+equiv-placed: $(LAYOUT_DIR)/placed.def $(SYNTH_DIR)/ofe.v
+	mkdir -p $(EQUIV_DIR)
+	PLACED_DB=$(EQUIV_PLACED_DB) PLACED_NETLIST=$(EQUIV_DIR)/ofe_placed.v $(PNR_RUN) tools/placed_netlist.tcl \
+	  > $(EQUIV_DIR)/placed_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/placed_netlist.log; exit 1; }
+	$(call equiv_prepare,placed,$(EQUIV_DIR)/ofe_placed.v)
+	$(call equiv_run,placed)
+	@test "$$(cat $(EQUIV_DIR)/placed/out/status)" = 0
+
+# Show that the check fails: one gate of the synthesized netlist is changed, and the
+# checker must find a difference (exit 1)
+equiv-bad: EQUIV_BUDGET_S = 300
+equiv-bad: $(SYNTH_DIR)/ofe.v
+	$(call equiv_prepare,faulty,$(SYNTH_DIR)/ofe.v)
+	tclsh tools/swap_cell.tcl $(EQUIV_DIR)/faulty/in/net.v $(EQUIV_DIR)/faulty/in/net.v \
+	  $(EQUIV_FAULT_FROM) $(EQUIV_FAULT_TO) '$(EQUIV_FAULT_PINS)'
+	$(call equiv_run,faulty)
+	@test "$$(cat $(EQUIV_DIR)/faulty/out/status)" = 1 \
+	  || { echo "equiv: the changed netlist was not found different"; exit 1; }
+	@echo "equiv: the changed netlist was found different, as expected"
