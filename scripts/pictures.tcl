@@ -18,11 +18,11 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible false
 gui::set_display_controls "Tracks/*" visible false
 
-# Save the whole die at about 1.5 um a pixel, then with the placement density map
+# Save the whole die 1400 pixels wide, the smallest at which cells are drawn, then with the placement density map
 set die [[ord::get_db_block] getDieArea]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
-set resolution [expr {[lindex $area 2] / 2000.0}]
+set resolution [expr {[lindex $area 2] / 1400.0}]
 save_image -area $area -resolution $resolution $out_dir/placed.png
 puts "pictures: wrote $out_dir/placed.png"
 
