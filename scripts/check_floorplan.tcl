@@ -4,6 +4,9 @@ set database $::env(CHECK_DB)
 set settings $::env(CHECK_SETTINGS)
 read_db $database
 set block [ord::get_db_block]
+
+# Spoil the database in memory, for the test that shows each check can fail
+if {[info exists ::env(CHECK_SPOIL)]} { source $::env(CHECK_SPOIL) }
 set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set failures 0
 
@@ -68,6 +71,44 @@ foreach inst $flow_srams {
   if {[$inst getOrient] ne "R0"} { lappend wrong "[$inst getName] [$inst getOrient]" }
 }
 result orientation [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? [join $wrong ", "] : "turned line buffers with port 1 west, flow SRAM unrotated"}]
+
+# Macros placed, inside the core, on the manufacturing grid and apart
+set grid [expr {int(round(0.005 * $micron))}]
+set boxes {}
+set illegal {}
+foreach inst [concat $line_srams $flow_srams] {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] \
+    && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  if {![$inst isFixed] || !$inside || !$on_grid} { lappend illegal [$inst getName] }
+  foreach other $boxes {
+    lassign $other name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      lappend illegal "[$inst getName] over $name"
+    }
+  }
+  lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+result legal [expr {[llength $illegal] == 0}] \
+  "[llength $boxes] macros fixed, inside the core, on the grid and apart; faults: [expr {[llength $illegal] ? $illegal : "none"}]"
+
+# Supplies: every power and ground pin of every instance on a supply net
+set open_supplies 0
+set first_open ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_supplies
+      if {$first_open eq ""} { set first_open "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+}
+result supplies [expr {$open_supplies == 0}] \
+  "$open_supplies supply pins off a supply net[expr {$open_supplies ? ", first $first_open" : ""}]"
 
 # Halos: no row within 10 um of a macro, and hard blockages over the routing strips
 set halo [expr {10 * $micron - 1}]
