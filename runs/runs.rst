@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is at
+ss_100C_1v60 with placement parasitics, ideal clocks, 5% derates and 0.3 ns
+of setup uncertainty. Overflow and DRC count wait for routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Die
+   * - 001
+     - ``e5c8abb``
+     - synthesis
+     - +0.18 ns (estimate)
+     -
+     -
+     -
+     -
+     - 132,153
+     - 6.92 mm2
+   * - 002
+     - ``33e3d2f``
+     - detailed placement
+     - -1.33 ns
+     - -141.53 ns
+     - +0.68 ns
+     -
+     -
+     - 132,153
+     - 6.92 mm2
+   * - 003
+     - ``1074294``
+     - detailed placement
+     - -1.43 ns
+     - -258.28 ns
+     - +0.67 ns
+     -
+     -
+     - 115,217
+     - 6.49 mm2
+   * - 004
+     - ``02d6074``
+     - detailed placement
+     - -2.03 ns
+     - -237.96 ns
+     - +0.60 ns
+     -
+     -
+     - 115,217
+     - 6.49 mm2
+   * - 005
+     - ``a97eee0``
+     - detailed placement, repaired
+     - -0.71 ns
+     - -77.23 ns
+     - +0.60 ns
+     -
+     -
+     - 115,217
+     - 6.49 mm2
