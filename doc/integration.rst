@@ -79,7 +79,7 @@ Resets
 ------
 
 ``rst_n`` and ``axil_rst_n`` are asynchronous inputs. Each is synchronized
-in its own domain, so hold a reset for at least three cycles of its clock,
+in its own domain, so hold a reset for at least four cycles of its clock,
 with the clock running. The two can be asserted and released independently.
 Their effects are in the specification.
 

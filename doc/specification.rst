@@ -11,7 +11,9 @@ the fine level by the rounded and doubled coarse flow before it solves the
 residual. Flow leaves on one 64-bit AXI4-Stream, two Q8.8 vectors per beat.
 
 The block is built flat on sky130hd at 100 MHz, with twelve 512x32 line-buffer
-SRAMs and one 256x32 flow SRAM. Revision A is closed at the base outline.
+SRAMs and one 256x32 flow SRAM. It synthesizes to about 115,000 cells with two
+solver lanes, against the first estimate of 90,000 (the line-buffer pool and
+the gradient array came out larger than planned). Revision A is closed at the base outline.
 Revision B is built from revision A's frozen netlist on an outline whose east
 edge is 3% of the width further west.
 
@@ -379,8 +381,10 @@ Microarchitecture
      - AXI4-Lite registers and the interrupt, on ``axil_clk``
 
 ``LANES`` sets the number of solver lanes and is 2. Lane 0 solves the lower
-column of each pair and lane 1 the upper one. The sizing parameter and its
-choice from the first cell count are recorded in the run records.
+column of each pair and lane 1 the upper one. With one lane a frame pair would
+take about 730,000 cycles, over the limit of 400,000, so two lanes stay even
+though the count lies above the estimate. The count and the choice are
+recorded in the run records.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -631,19 +635,27 @@ halos. The core is 3 by 2 and sized for 52%:
      - 3.683 mm2
    * - 256x32 SRAM with halo, 499.78 x 417.50 um
      - 0.209 mm2
-   * - Standard cells at about 1.0 mm2, at 52%
-     - about 1.94 mm2
-   * - Core, about 2.96 x 1.97 mm
-     - about 5.83 mm2
+   * - Standard cells of the scan-inserted netlist, 1.283 mm2, at 51.6%
+     - 2.478 mm2 placeable
+   * - Core, 3074.64 x 2056.32 um
+     - 6.322 mm2
+   * - Die, 3094.64 x 2098.12 um
+     - 6.493 mm2 (limit 7 mm2)
 
-The exact outline follows from the scan-inserted cell area and is recorded
-in the run records. The twelve line-buffer SRAMs stand in two rows of six
+The macro rows stand flush with the north and south core edges, so the parts
+of their halos outside the core do not count, and the placeable area is the
+core less 3.844 mm2. Rows snap to the site grid, which leaves 51.6% where 52%
+was asked. The floorplan script derives the outline from the scan-inserted
+cell area of each netlist and prints it, so these figures move with the RTL. The macro rows
+need a die at least 2968 um wide, which 52% gives from about 1.02 mm2 of
+cells upwards. The twelve line-buffer SRAMs stand in two rows of six
 along the north and south core edges, turned by 90 degrees (417 um wide and
 683 um tall) and not mirrored against each other: each has its port-1 edge to
 the west and its port-0 edge to the east. Each of the five channels between
 neighbours therefore takes one read edge and one write edge, about 110
-wires, and is about 60 um wide. A 20 um strip west of the first macro serves
-its port-1 edge and a 40 um strip east of the last its port-0 edge. Each
+wires, and is about 60 um wide. A 40 um strip west of the first macro serves
+its port-1 edge and a 40 um strip east of the last its port-0 edge, so that
+each end has room for its capture registers beside the halo. Each
 macro's port-0 control edge faces the central band, and the port-1 control
 edge faces a routing strip along the die edge under a hard placement
 blockage. The macro rows stand at the same coordinates in both revisions,
