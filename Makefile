@@ -13,7 +13,7 @@ include tools/equiv.mk
 help:
 	@echo "make cases          regenerate the bench cases from the model"
 	@echo "make check-model    run the model's self-checks"
-	@echo "make bench          sign-off groups lock, design and bench"
+	@echo "make bench          sign-off checks lock, design, bench and mutants"
 	@echo "make synth          synthesis into build/synth"
 	@echo "make place          floorplan, scan and placement into build/flow"
 	@echo "make early          early sign-off on the placed DEF"
@@ -30,7 +30,7 @@ check-model:
 
 # Sign-off groups that need only the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
 # Constraints and taps on the placed design
 early: place
