@@ -110,6 +110,18 @@ foreach inst [$block getInsts] {
 result supplies [expr {$open_supplies == 0}] \
   "$open_supplies supply pins off a supply net[expr {$open_supplies ? ", first $first_open" : ""}]"
 
+# Resets through the data input only: no flop or latch with an asynchronous set or reset
+set async_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] in {RESET_B SET_B}} { lappend async_flops [$inst getName]; break }
+  }
+}
+result resets [expr {[llength $async_flops] == 0}] \
+  "[llength $async_flops] sequential cells with an asynchronous set or reset[expr {[llength $async_flops] ? ", first [lindex $async_flops 0]" : ""}]"
+
 # Halos: no row within 10 um of a macro, and hard blockages over the routing strips
 set halo [expr {10 * $micron - 1}]
 set intruding 0

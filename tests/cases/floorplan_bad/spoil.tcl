@@ -36,3 +36,7 @@ foreach inst [$spoil_block getInsts] {
     break
   }
 }
+
+# Add a flop with an asynchronous reset
+set spoil_master [[ord::get_db] findMaster sky130_fd_sc_hd__dfrtp_1]
+odb::dbInst_create $spoil_block $spoil_master spoiled_async_flop
