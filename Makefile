@@ -7,6 +7,7 @@ PYTHON ?= python3
 
 include flow/Makefile.inc
 include tools/equiv.mk
+include tools/sim.mk
 
 .PHONY: help cases check-model bench early ci
 
@@ -14,6 +15,7 @@ help:
 	@echo "make cases          regenerate the bench cases from the model"
 	@echo "make check-model    run the model's self-checks"
 	@echo "make bench          sign-off checks lock, design, bench and mutants"
+	@echo "make sim            every bench run in four states, with assertions"
 	@echo "make synth          synthesis into build/synth"
 	@echo "make place          floorplan, scan and placement into build/flow"
 	@echo "make early          early sign-off on the placed DEF"

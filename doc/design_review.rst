@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in
 it, against the requirements alone. Each row gives the failing case that was
 shown, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows R12 to R14 come from a second review of the plan.
-The status column says what has run so far.
+The status column says what has run so far and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ The status column says what has run so far.
        sends the inner 120.
      - Bench run ``seams`` (motion across every seam, every vector compared
        with the model); gate-level runs from random starts.
-     - open
+     - passes (bench, commit ``42f5bd5``)
    * - R2
      - high
      - 343,440 cycles plus 15 cycles a row plus four stripe fills gave
@@ -39,7 +39,7 @@ The status column says what has run so far.
        The pool holds 26 + 22 fine and 14 + 14 coarse rows.
      - Bench run ``workload`` prints ``FIGURE frame_cycles`` for a full
        1920x1080 pair; run ``seams`` crosses three stripe changes.
-     - open
+     - passes: 364,955 cycles (bench, commit ``42f5bd5``)
    * - R3
      - medium
      - Entering pair (250, 251) uses the offset of coarse column 125 while
@@ -49,7 +49,7 @@ The status column says what has run so far.
        line. Fine output pairs are realigned by one vector.
      - Bench run ``motion_edge`` (a motion edge between neighbouring coarse
        columns).
-     - open
+     - passes (bench, commit ``42f5bd5``)
    * - R4
      - medium
      - With the line-buffer word for dx = +4 read in the cycle of the flow
@@ -59,7 +59,7 @@ The status column says what has run so far.
        fixed lockstep.
      - Assertion on the flow-read-to-gradient latency in ``ofe_linebuf``;
        placed timing of the offset fan-out at the slow corner.
-     - open
+     - assertion holds at five cycles in every four-state run (``make sim``) and fails on a copy that expects four; timing after the tree open
    * - R5
      - medium
      - ``rst_n`` alone, asserted mid-stripe, cleared core flops while
@@ -70,7 +70,7 @@ The status column says what has run so far.
        crosses. The register domain reads the core's reset state.
      - Bench runs ``core_reset`` and ``axil_reset``, at both ``clk``
        parities, with an access in the first cycle after each reset.
-     - open
+     - passes (bench, commit ``42f5bd5``)
    * - R6
      - medium
      - A rescaled revision B floorplan moved channel i by 12.4 i um, so north
@@ -79,7 +79,7 @@ The status column says what has run so far.
        outline. North pins only above channels. A routing strip along the
        die edge for the far control edge.
      - The pin comparison of revision B; the floorplan check in CI.
-     - open
+     - floorplan check passes in A; B not built
    * - R7
      - medium
      - Capture registers at the channel mouths put about 45 fF on the
@@ -88,7 +88,7 @@ The status column says what has run so far.
        channels.
      - The electrical check of the sign-off command; the placement
        measurement script.
-     - open
+     - at most 69 um (run 004); electrical check open
    * - R8
      - high
      - Mirrored macros put two port-0 edges into one channel, 154 to 164
@@ -97,7 +97,7 @@ The status column says what has run so far.
        edge, about 110 wires, at about 60 um.
      - Global route with no overflow in A and B, congestion map in the run
        record.
-     - open
+     - open until global routing
    * - R9
      - high
      - With channels carrying wires only, 1.0 mm2 of cells in 1.25 mm2 of
@@ -106,7 +106,7 @@ The status column says what has run so far.
        channels, solver lane 1 out of the flow SRAM's third, and at most 65%
        density in any part of the band or a channel after global placement.
      - The placement measurement script, for A and B.
-     - open
+     - 60 to 62% in the band, 33 to 36% in the channels (run 004); B not built
    * - R10
      - high
      - Turned by 90 degrees, each SRAM's met4 supply stripes run parallel to
@@ -115,14 +115,14 @@ The status column says what has run so far.
        found from the placed instances.
      - The unconnected-supply check in CI; the grid, macros and ir checks of
        the sign-off command.
-     - open
+     - every supply pin on its net (floorplan check); grid and ir checks open
    * - R11
      - medium
      - At ``LANES = 1`` the band is shorter than the flow SRAM.
      - The minimum cell area (0.75 mm2) is stated, and ``LANES = 1`` needs
        a new floorplan and misses the cycle limit.
      - The first synthesis's cell count and area in the run records.
-     - open
+     - recorded in run 001
    * - R12
      - high
      - After an odd number of STARTs, ``rst_n`` alone returned the core's
@@ -133,7 +133,7 @@ The status column says what has run so far.
        is in reset and for one cycle after.
      - Bench runs ``core_reset`` and ``axil_reset`` after an odd number of
        STARTs.
-     - open
+     - passes (bench runs ``core_reset`` and ``axil_reset``)
    * - R13
      - high
      - With 24 coarse outputs a stripe, a coarse row enters in 21 cycles and
@@ -143,7 +143,7 @@ The status column says what has run so far.
        written; coarse rows write faster than fine rows read.
      - Bench run ``narrow`` (K = 8, motion that changes every few rows),
        whose expected output differs when offsets come from the wrong row.
-     - open
+     - passes (bench run ``narrow``)
    * - R14
      - medium
      - A synchronized reset on asynchronous clear pins changes flops at any
@@ -155,4 +155,4 @@ The status column says what has run so far.
      - The structure of the synthesized netlist (no flop with an
        asynchronous set or reset); the crossings check of the sign-off
        command.
-     - open
+     - no flop with an asynchronous set or reset (floorplan check); crossings check open

@@ -9,6 +9,8 @@ cd "$(dirname "$0")/.."
 steps=(
   "check-model model"
   "bench bench"
+  "sim simulation"
+  "sim-assert-bad assertion_bad_input"
   "place place"
   "check-placed-slack placed_setup"
   "early early"
