@@ -162,7 +162,9 @@ Streams follow AXI4-Stream: a beat moves on a rising ``clk`` edge where
 ``tvalid`` and ``tready`` are both high. The engine never makes ``tready``
 depend on ``tvalid`` within a cycle, and never lowers ``m_flow_tvalid``
 before its beat is taken. ``tready`` is low outside a job's input, and while
-the core is in reset. The two input streams are independent: either may be
+the core is in reset. The flow output depends only on the input data and the
+registers, never on when ``m_flow_tready`` or the input ``tvalid`` signals
+are high. The two input streams are independent: either may be
 stalled while the other runs.
 
 AXI4-Lite
@@ -173,7 +175,9 @@ rise together, once both ``awvalid`` and ``wvalid`` are high, for one cycle.
 The response follows on the next cycle and waits for ``bready``. A read
 raises ``arready`` for one cycle and returns data on the next, which waits for
 ``rready``. A write and a read that arrive in the same cycle are both
-served; the read returns the value before the write. Unmapped addresses read
+served; the read returns the value before the write. Read data stays on
+``rdata`` until ``rready`` takes it, even if the register or ``araddr``
+changes meanwhile. Unmapped addresses read
 0 and ignore writes. Byte strobes select which bytes of a register are
 written; a strobe-less write changes nothing, and a W1C bit is cleared only
 where its byte's strobe is set. Nothing is accepted while ``axil_rst_n`` or
@@ -246,8 +250,9 @@ Registers
      - ``FRAME_CYCLES``
      - RO
      - 0
-     - [23:0] ``clk`` edges from the first input beat of the last job to its
-       last output beat, saturating. Cleared by a core reset.
+     - [23:0] ``clk`` edges from the one that takes the last job's first
+       input beat to the one that takes its last output beat, saturating.
+       Cleared by a core reset.
    * - 0x2C
      - ``ERROR_INFO``
      - RO

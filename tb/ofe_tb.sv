@@ -158,6 +158,8 @@ module ofe_tb;
   int          fault_index [0:7];
   bit          fault_on_user [0:7];
   int          starts_written = 0;
+  int          first_beat_delay = 0;
+  bit          record_output = 1'b0;
 
   // Input stream state, index 0 for s_cur_ and 1 for s_prv_
   logic        feed_valid [0:1];
@@ -189,6 +191,9 @@ module ofe_tb;
   logic [31:0] ready_random = 32'h1;
   int          ready_hold = 0;
   bit          ready_level = 1'b1;
+  int          burst_cycles = 0;
+  int          burst_limit = 0;
+  int          stall_cycles = 0;
   int          held_beat_cycles = 0;
 
   // Clocks
@@ -245,9 +250,25 @@ module ofe_tb;
   endfunction
 
   // Input beats built from the frames
+  // Frames made by the bench: a flat grey, or a smooth pattern that moves 8 pixels right and 8 up
+  localparam int FRAME_CASE = 0;
+  localparam int FRAME_FLAT = 1;
+  localparam int FRAME_MOVING = 2;
+  int          frame_kind = FRAME_CASE;
+
+  function automatic logic [7:0] made_pixel(input int stream, input int column, input int row);
+    real x;
+    real y;
+    if (frame_kind == FRAME_FLAT) return 8'd77;
+    x = real'(stream == 0 ? column - 8 : column);
+    y = real'(stream == 0 ? row + 8 : row);
+    return 8'($rtoi(128.0 + 50.0 * $sin(x * 0.157) + 50.0 * $cos(y * 0.0604 + 0.3 * $sin(x * 0.05)) + 8.0 * $sin(x * 2.1 + y * 1.3)));
+  endfunction
+
   function automatic logic [7:0] pixel(input int stream, input int column, input int row);
     logic [63:0] line;
     int          address;
+    if (frame_kind != FRAME_CASE) return made_pixel(stream, column, row);
     address = row * (width / 8) + column / 8;
     line = stream == 0 ? cur_frame[address] : prv_frame[address];
     return line[8 * (column % 8) +: 8];
@@ -374,6 +395,10 @@ module ofe_tb;
       end else begin
         expected = expect_beats[out_index][69:0];
         expected[69:67] = 3'(expected_camera);
+        if (record_output) begin
+          expected[63:0] = got[63:0];
+          expect_beats[out_index][63:0] = got[63:0];
+        end
         if (got !== expected)
           report_error($sformatf("beat %0d, %s: expected data %016x last %0d user %02x, got data %016x last %0d user %02x",
                                  out_index, beat_place(out_index), expected[63:0], expected[64], expected[69:65],
@@ -396,6 +421,15 @@ module ofe_tb;
       ready_hold <= ready_hold - 1;
     end else if (ready_mode == 0) begin
       ready_level <= 1'b1;
+    end else if (ready_mode == 3) begin
+      // Stall for long after a short burst, and lengthen the burst each time so that stalls start at every phase of a row
+      ready_level <= !ready_level;
+      if (ready_level) begin
+        ready_hold <= stall_cycles;
+      end else begin
+        ready_hold <= burst_cycles;
+        burst_cycles <= burst_cycles >= burst_limit ? 0 : burst_cycles + 1;
+      end
     end else if (ready_mode == 1) begin
       ready_level <= !ready_level;
       ready_hold <= ready_level ? 20 + int'(ready_random[5:0]) : 60 + int'(ready_random[7:0]);
@@ -500,6 +534,8 @@ module ofe_tb;
     // Read address
     if (s_axil_arvalid) begin
       if (s_axil_arready) begin
+        // Move the address on once it is taken, as a master may, so that the data must not follow it
+        s_axil_araddr <= s_axil_araddr == ADDR_ID ? ADDR_THRESHOLD : ADDR_ID;
         s_axil_arvalid <= 1'b0;
         read_data_due <= 1'b1;
         read_data_wait <= 1'b1;
@@ -661,6 +697,32 @@ module ofe_tb;
              case_name, rows, stripe_cols, stripes, case_camera, case_threshold, in_beats, out_beats);
   endtask
 
+  // Take a geometry of the bench's own, with the beats' framing and a fixed vector in every place
+  task automatic set_geometry(input int new_rows, input int new_stripe_cols, input int new_stripes, input logic [31:0] vector);
+    int index;
+    rows = new_rows;
+    stripe_cols = new_stripe_cols;
+    stripes = new_stripes;
+    width = 4 * stripe_cols * stripes;
+    beats_per_row_pair = stripe_cols + 24;
+    in_beats = stripes * (rows / 2) * beats_per_row_pair;
+    out_beats = stripes * ((rows / 4) * (stripe_cols / 2) + (rows / 2) * stripe_cols);
+    index = 0;
+    for (int stripe = 0; stripe < stripes; stripe++) begin
+      for (int coarse_row = 0; coarse_row < rows / 4; coarse_row++) begin
+        for (int part = 0; part < 3; part++) begin
+          int row_beats;
+          row_beats = part == 0 ? stripe_cols / 2 : stripe_cols;
+          for (int beat = 0; beat < row_beats; beat++) begin
+            expect_beats[index] = {10'd0, 3'd0, part == 0, index == 0, beat == row_beats - 1, vector, vector};
+            index++;
+          end
+        end
+      end
+    end
+    $display("geometry H %0d K %0d S %0d, %0d input beats a stream, %0d output beats", rows, stripe_cols, stripes, in_beats, out_beats);
+  endtask
+
   // Job control
   task automatic reset_both();
     rst_n <= 1'b0;
@@ -694,6 +756,10 @@ module ofe_tb;
   endtask
 
   task automatic start_job();
+    if (first_beat_delay > 0) begin
+      feed_hold_at[0] = 0;
+      feed_hold_at[1] = 0;
+    end
     restart_streams();
     repeat (14) @(posedge clk);
     in_forbidden = 1'b0;
@@ -702,6 +768,15 @@ module ofe_tb;
     axil_write(ADDR_CTRL, 32'h1);
     starts_written++;
     $display("[%0d] START %0d written", clk_count, starts_written);
+
+    // Offer the first input beat late, so that FRAME_CYCLES must start from it and not from START
+    if (first_beat_delay > 0) begin
+      repeat (first_beat_delay) @(posedge clk);
+      if (feed_index[0] != 0 || feed_index[1] != 0) report_error("input taken while it was not offered");
+      feed_hold_at[0] = in_beats;
+      feed_hold_at[1] = in_beats;
+      $display("[%0d] first input beats offered %0d cycles after START", clk_count, first_beat_delay);
+    end
   endtask
 
   task automatic wait_output(input int count);
@@ -738,7 +813,7 @@ module ofe_tb;
       $display("FRAME_CYCLES %0d equals the bench's count", value);
     else
       $display("FRAME_CYCLES %0d differs from the bench's count %0d by %0d", value, own_cycles, difference);
-    if (difference > 2 || difference < -2) report_error("FRAME_CYCLES differs by more than 2 cycles");
+    if (difference != 0) report_error("FRAME_CYCLES differs from the bench's count");
   endtask
 
   task automatic clear_irq_status();
@@ -764,6 +839,50 @@ module ofe_tb;
     axil_write(ADDR_IRQ_ENABLE, DONE);
     start_job();
     finish_job(DONE, 32'h0, test_name == "workload");
+  endtask
+
+  // Run geometries whose rows fill an odd number of pool words, on flat frames that give no valid vector
+  task automatic run_flat();
+    run_plain_job();
+    clear_irq_status();
+    frame_kind = FRAME_FLAT;
+    set_geometry(32, 10, 2, 32'h8000_8000);
+    program_case(case_camera);
+    start_job();
+    finish_job(DONE, 32'h0, 1'b0);
+    clear_irq_status();
+    set_geometry(16, 12, 1, 32'h8000_8000);
+    program_case(case_camera);
+    start_job();
+    finish_job(DONE, 32'h0, 1'b0);
+  endtask
+
+  // Run moving frames with no output stall, then again under long stalls that start at every phase of a row
+  task automatic compare_under_stalls(input int new_rows, input int new_stripe_cols, input int longest_burst);
+    frame_kind = FRAME_MOVING;
+    set_geometry(new_rows, new_stripe_cols, 1, 32'h0);
+    program_case(case_camera);
+    record_output = 1'b1;
+    ready_mode = 0;
+    start_job();
+    finish_job(DONE, 32'h0, 1'b0);
+    clear_irq_status();
+    record_output = 1'b0;
+    ready_mode = 3;
+    burst_limit = longest_burst;
+    burst_cycles = 0;
+    $display("[%0d] same job again, stalled for %0d cycles after bursts of up to %0d", clk_count, stall_cycles, burst_limit);
+    start_job();
+    finish_job(DONE, 32'h0, 1'b0);
+    clear_irq_status();
+  endtask
+
+  task automatic run_narrow();
+    run_plain_job();
+    clear_irq_status();
+    stall_cycles = 80;
+    compare_under_stalls(64, 20, 5);
+    compare_under_stalls(64, 20, 20);
   endtask
 
   // Hold one stream from the first beat, then each in turn
@@ -1134,6 +1253,17 @@ module ofe_tb;
     join
     expect_value("CAMERA read in the cycle of its write", value, old_value);
     check_register("CAMERA after the same-cycle write", ADDR_CAMERA, 32'h2);
+
+    // Hold rready low while the register read changes under the waiting data
+    response_delay = 6;
+    fork
+      axil_write(ADDR_CAMERA, 32'h6);
+      axil_read(ADDR_CAMERA, value);
+    join
+    response_delay = 0;
+    expect_value("CAMERA read while rready was held and a write changed it", value, 32'h2);
+    check_register("CAMERA after the write under a held read", ADDR_CAMERA, 32'h6);
+    axil_write(ADDR_CAMERA, 32'h2);
     axil_read(ADDR_STATUS, value);
     expect_value("STATUS.CAMERA after CAMERA was written", value, 32'h1 | (32'(case_camera) << 8));
     if (out_index >= out_beats) report_error("job ended before the writes during it were done; the case is too short");
@@ -1210,6 +1340,7 @@ module ofe_tb;
       "seams": begin
         case_name = "seams";
         stall_mode = 1;
+        first_beat_delay = 150;
       end
       "motion_edge": case_name = "motion_edge";
       "narrow": begin
@@ -1235,6 +1366,8 @@ module ofe_tb;
       "core_reset": run_core_reset();
       "axil_reset": run_axil_reset();
       "regs": run_regs();
+      "flat": run_flat();
+      "narrow": run_narrow();
       default: run_plain_job();
     endcase
 
