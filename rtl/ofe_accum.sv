@@ -68,31 +68,32 @@ module ofe_accum (
     end
   end
 
-  // Weight the inner rows (6, 5, 4) and the outer rows (3, 2, 1) by shifts and adds
-  logic signed [24:0] inner_next [0:KINDS-1][0:1];
-  logic signed [24:0] outer_next [0:KINDS-1][0:1];
-  logic signed [24:0] term [0:ROWS-1];
+  // Weight the rows by shifts and adds, in four groups of four terms
+  localparam int GROUPS = 4;
+
+  logic signed [22:0] weighted_next [0:KINDS-1][0:1][0:GROUPS-1];
+  logic signed [22:0] term [0:ROWS-1];
 
   always_comb begin
     for (int kind = 0; kind < KINDS; kind++) begin
       for (int c = 0; c < 2; c++) begin
         for (int r = 0; r < ROWS; r++) begin
-          term[r] = 25'(product[kind][c][r]);
+          term[r] = 23'(product[kind][c][r]);
         end
-        inner_next[kind][c] = (term[5] <<< 2) + (term[5] <<< 1) + (term[4] <<< 2) + term[4] + (term[6] <<< 2) + term[6] + (term[3] <<< 2) + (term[7] <<< 2);
-        outer_next[kind][c] = (term[2] <<< 1) + term[2] + (term[8] <<< 1) + term[8] + (term[1] <<< 1) + (term[9] <<< 1) + term[0] + term[10];
+        weighted_next[kind][c][0] = (term[5] <<< 2) + (term[5] <<< 1) + (term[4] <<< 2) + term[4];
+        weighted_next[kind][c][1] = (term[6] <<< 2) + term[6] + (term[3] <<< 2) + (term[7] <<< 2);
+        weighted_next[kind][c][2] = (term[2] <<< 1) + term[2] + (term[8] <<< 1) + term[8];
+        weighted_next[kind][c][3] = (term[1] <<< 1) + (term[9] <<< 1) + term[0] + term[10];
       end
     end
   end
 
-  logic signed [24:0] inner [0:KINDS-1][0:1];
-  logic signed [24:0] outer [0:KINDS-1][0:1];
+  logic signed [22:0] weighted [0:KINDS-1][0:1][0:GROUPS-1];
   logic               weight_valid;
   logic [29:0]        weight_tags;
 
   always_ff @(posedge gated_clk) begin
-    inner <= inner_next;
-    outer <= outer_next;
+    weighted <= weighted_next;
     weight_tags <= {grad_level, grad_row, grad_col, grad_first, grad_last, grad_job_first, grad_job_last, grad_offset};
     if (reset) begin
       weight_valid <= 1'b0;
@@ -109,7 +110,7 @@ module ofe_accum (
   always_ff @(posedge gated_clk) begin
     for (int kind = 0; kind < KINDS; kind++) begin
       for (int c = 0; c < 2; c++) begin
-        column_sum[kind][c] <= inner[kind][c] + outer[kind][c];
+        column_sum[kind][c] <= 25'(weighted[kind][c][0]) + 25'(weighted[kind][c][1]) + 25'(weighted[kind][c][2]) + 25'(weighted[kind][c][3]);
       end
     end
     column_tags <= weight_tags;
@@ -126,6 +127,7 @@ module ofe_accum (
   logic [5:0]         offset_history [1:3];
   logic [2:0]         pairs_seen;
   logic [2:0]         pairs_before;
+  logic [2:0]         pairs_counted;
   logic               column_first;
 
   // Clock the history only for pairs that are present, so that bubbles never shift it
@@ -138,6 +140,7 @@ module ofe_accum (
 
   assign column_first = column_tags[9];
   assign pairs_before = column_first ? 3'd0 : pairs_seen;
+  assign pairs_counted = (pairs_before == 3'(DEPTH)) ? 3'(DEPTH) : pairs_before + 3'd1;
 
   always_ff @(posedge history_clk) begin
     history[1] <= column_sum;
@@ -150,111 +153,185 @@ module ofe_accum (
     if (reset) begin
       pairs_seen <= 3'd0;
     end else begin
-      pairs_seen <= (pairs_before == 3'(DEPTH)) ? 3'(DEPTH) : pairs_before + 3'd1;
+      pairs_seen <= pairs_counted;
     end
   end
 
-  // Form the recurrence increments, with columns left of the row taken as zero
-  logic signed [29:0] near_lo [0:KINDS-1];
-  logic signed [29:0] near_hi [0:KINDS-1];
-  logic signed [29:0] far_lo [0:KINDS-1];
-  logic signed [29:0] far_hi [0:KINDS-1];
-  logic signed [29:0] entering_lo [0:KINDS-1];
-  logic signed [29:0] entering_hi [0:KINDS-1];
-  logic signed [29:0] step_one_next [0:KINDS-1];
-  logic signed [29:0] step_both_next [0:KINDS-1];
-  logic signed [29:0] step_sum_next [0:KINDS-1];
+  // Choose the history terms of the next pair a stage early
+  // This keeps the wide fan-out of the choice off the increment adders. The count is the one that the history will hold when the pair reaches the column stage.
+  logic [2:0] pairs_next;
+  logic       near_enable;
+  logic       far_enable;
+
+  assign pairs_next = (reset | weight_tags[9]) ? 3'd0 : (column_valid ? pairs_counted : pairs_seen);
+
+  always_ff @(posedge gated_clk) begin
+    near_enable <= pairs_next >= 3'd3;
+    far_enable <= pairs_next >= 3'd6;
+  end
+
+  // Form the increment of each column, with columns left of the row taken as zero
+  logic signed [26:0] near_lo [0:KINDS-1];
+  logic signed [26:0] near_hi [0:KINDS-1];
+  logic signed [26:0] far_lo [0:KINDS-1];
+  logic signed [26:0] far_hi [0:KINDS-1];
+  logic signed [26:0] increment_lo_next [0:KINDS-1];
+  logic signed [26:0] increment_hi_next [0:KINDS-1];
 
   always_comb begin
     for (int kind = 0; kind < KINDS; kind++) begin
-      entering_lo[kind] = 30'(column_sum[kind][0]);
-      entering_hi[kind] = 30'(column_sum[kind][1]);
-      near_lo[kind] = (pairs_before >= 3'd3) ? 30'(history[3][kind][0]) : 30'sd0;
-      near_hi[kind] = (pairs_before >= 3'd3) ? 30'(history[3][kind][1]) : 30'sd0;
-      far_lo[kind] = (pairs_before >= 3'd6) ? 30'(history[6][kind][0]) : 30'sd0;
-      far_hi[kind] = (pairs_before >= 3'd6) ? 30'(history[6][kind][1]) : 30'sd0;
-      step_one_next[kind] = entering_lo[kind] - (near_lo[kind] <<< 1) + far_lo[kind];
-      step_both_next[kind] = entering_lo[kind] - (near_lo[kind] <<< 1) + far_lo[kind] + entering_hi[kind] - (near_hi[kind] <<< 1) + far_hi[kind];
-      step_sum_next[kind] = (entering_lo[kind] <<< 1) - (near_lo[kind] <<< 2) + (far_lo[kind] <<< 1) + entering_hi[kind] - (near_hi[kind] <<< 1) + far_hi[kind];
+      near_lo[kind] = near_enable ? 27'(history[3][kind][0]) : 27'sd0;
+      near_hi[kind] = near_enable ? 27'(history[3][kind][1]) : 27'sd0;
+      far_lo[kind] = far_enable ? 27'(history[6][kind][0]) : 27'sd0;
+      far_hi[kind] = far_enable ? 27'(history[6][kind][1]) : 27'sd0;
+      increment_lo_next[kind] = 27'(column_sum[kind][0]) - (near_lo[kind] <<< 1) + far_lo[kind];
+      increment_hi_next[kind] = 27'(column_sum[kind][1]) - (near_hi[kind] <<< 1) + far_hi[kind];
     end
   end
 
-  logic signed [29:0] step_one [0:KINDS-1];
-  logic signed [29:0] step_both [0:KINDS-1];
-  logic signed [29:0] step_sum [0:KINDS-1];
+  logic signed [26:0] increment_lo [0:KINDS-1];
+  logic signed [26:0] increment_hi [0:KINDS-1];
+  logic               increment_valid;
+  logic [23:0]        increment_tags;
+  logic [5:0]         increment_offset_lo;
+  logic [5:0]         increment_offset_hi;
+
+  always_ff @(posedge gated_clk) begin
+    increment_lo <= increment_lo_next;
+    increment_hi <= increment_hi_next;
+    increment_tags <= column_tags[29:6];
+    increment_offset_lo <= offset_history[3];
+    increment_offset_hi <= offset_history[2];
+    if (reset) begin
+      increment_valid <= 1'b0;
+    end else begin
+      increment_valid <= column_valid;
+    end
+  end
+
+  // Combine the two increments into the steps of the pair
+  logic signed [26:0] step_one [0:KINDS-1];
+  logic signed [27:0] step_both [0:KINDS-1];
+  logic signed [28:0] step_sum [0:KINDS-1];
   logic               step_valid;
   logic [23:0]        step_tags;
   logic [5:0]         step_offset_lo;
   logic [5:0]         step_offset_hi;
 
   always_ff @(posedge gated_clk) begin
-    step_one <= step_one_next;
-    step_both <= step_both_next;
-    step_sum <= step_sum_next;
-    step_tags <= column_tags[29:6];
-    step_offset_lo <= offset_history[3];
-    step_offset_hi <= offset_history[2];
+    for (int kind = 0; kind < KINDS; kind++) begin
+      step_one[kind] <= increment_lo[kind];
+      step_both[kind] <= 28'(increment_lo[kind]) + 28'(increment_hi[kind]);
+      step_sum[kind] <= (29'(increment_lo[kind]) <<< 1) + 29'(increment_hi[kind]);
+    end
+    step_tags <= increment_tags;
+    step_offset_lo <= increment_offset_lo;
+    step_offset_hi <= increment_offset_hi;
     if (reset) begin
       step_valid <= 1'b0;
     end else begin
-      step_valid <= column_valid;
+      step_valid <= increment_valid;
     end
   end
 
-  // Advance the window sums by two columns, restarting at the first pair of a row
-  logic signed [29:0] window_sum [0:KINDS-1];
+  // Advance the difference by two columns, restarting at the first pair of a row
   logic signed [29:0] difference [0:KINDS-1];
-  logic signed [29:0] window_now [0:KINDS-1];
   logic signed [29:0] difference_now [0:KINDS-1];
-  logic signed [29:0] window_lo [0:KINDS-1];
   logic               step_first;
+  logic               difference_clk;
 
   assign step_first = step_tags[3];
 
   always_comb begin
     for (int kind = 0; kind < KINDS; kind++) begin
-      window_now[kind] = step_first ? 30'sd0 : window_sum[kind];
       difference_now[kind] = step_first ? 30'sd0 : difference[kind];
-      window_lo[kind] = window_now[kind] + difference_now[kind] + step_one[kind];
     end
   end
 
-  // Clock the recurrence state only for pairs that are present
-  logic recurrence_clk;
-
-  ofe_clock_gate u_recurrence_gate (
+  // Clock the difference only for pairs that are present
+  ofe_clock_gate u_difference_gate (
     .clk        (clk),
     .enable     ((adv & step_valid) | reset),
     .test_enable(scan_en),
-    .gated_clk  (recurrence_clk)
+    .gated_clk  (difference_clk)
   );
 
-  always_ff @(posedge recurrence_clk) begin
+  always_ff @(posedge difference_clk) begin
     for (int kind = 0; kind < KINDS; kind++) begin
-      window_sum[kind] <= window_now[kind] + (difference_now[kind] <<< 1) + step_sum[kind];
-      difference[kind] <= difference_now[kind] + step_both[kind];
+      difference[kind] <= difference_now[kind] + 30'(step_both[kind]);
+    end
+  end
+
+  // Form what the pair adds to the window sum, which leaves one adder in its loop
+  logic signed [29:0] window_advance [0:KINDS-1];
+  logic signed [29:0] lower_advance [0:KINDS-1];
+  logic               advance_valid;
+  logic [23:0]        advance_tags;
+  logic [5:0]         advance_offset_lo;
+  logic [5:0]         advance_offset_hi;
+
+  always_ff @(posedge gated_clk) begin
+    for (int kind = 0; kind < KINDS; kind++) begin
+      window_advance[kind] <= (difference_now[kind] <<< 1) + 30'(step_sum[kind]);
+      lower_advance[kind] <= difference_now[kind] + 30'(step_one[kind]);
+    end
+    advance_tags <= step_tags;
+    advance_offset_lo <= step_offset_lo;
+    advance_offset_hi <= step_offset_hi;
+    if (reset) begin
+      advance_valid <= 1'b0;
+    end else begin
+      advance_valid <= step_valid;
+    end
+  end
+
+  // Advance the window sum by two columns, restarting at the first pair of a row
+  logic signed [29:0] window_sum [0:KINDS-1];
+  logic signed [29:0] window_now [0:KINDS-1];
+  logic               advance_first;
+  logic               window_clk;
+
+  assign advance_first = advance_tags[3];
+
+  always_comb begin
+    for (int kind = 0; kind < KINDS; kind++) begin
+      window_now[kind] = advance_first ? 30'sd0 : window_sum[kind];
+    end
+  end
+
+  // Clock the window sum only for pairs that are present
+  ofe_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     ((adv & advance_valid) | reset),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int kind = 0; kind < KINDS; kind++) begin
+      window_sum[kind] <= window_now[kind] + window_advance[kind];
     end
   end
 
   logic [23:0] output_tags;
 
   always_ff @(posedge gated_clk) begin
-    acc_sxx_lo <= window_lo[0];
-    acc_syy_lo <= window_lo[1];
-    acc_sxy_lo <= window_lo[2];
-    acc_sxt_lo <= window_lo[3];
-    acc_syt_lo <= window_lo[4];
-    acc_offset_lo <= step_offset_lo;
-    acc_offset_hi <= step_offset_hi;
-    output_tags <= step_tags;
+    acc_sxx_lo <= window_now[0] + lower_advance[0];
+    acc_syy_lo <= window_now[1] + lower_advance[1];
+    acc_sxy_lo <= window_now[2] + lower_advance[2];
+    acc_sxt_lo <= window_now[3] + lower_advance[3];
+    acc_syt_lo <= window_now[4] + lower_advance[4];
+    acc_offset_lo <= advance_offset_lo;
+    acc_offset_hi <= advance_offset_hi;
+    output_tags <= advance_tags;
     if (reset) begin
       acc_valid <= 1'b0;
     end else begin
-      acc_valid <= step_valid;
+      acc_valid <= advance_valid;
     end
   end
 
-  // The upper lane's sum is the recurrence state itself
+  // The upper lane's sum is the window sum itself
   assign acc_sxx_hi = window_sum[0];
   assign acc_syy_hi = window_sum[1];
   assign acc_sxy_hi = window_sum[2];

@@ -93,44 +93,70 @@ module ofe_gradient (
     end
   end
 
-  // Multiply, one product per register
-  logic signed [19:0] square_x [0:POINTS-1];
-  logic signed [19:0] square_y [0:POINTS-1];
-  logic signed [19:0] cross_xy [0:POINTS-1];
-  logic signed [19:0] cross_xt [0:POINTS-1];
-  logic signed [19:0] cross_yt [0:POINTS-1];
+  // Form the half products and hold Ix and Iy
+  // Each cross product is split at bit 5 of Ix or Iy, so that a half multiplies by a 5-bit digit only, and the next stage joins the halves.
+  logic signed [9:0]  ix_delayed [0:POINTS-1];
+  logic signed [9:0]  iy_delayed [0:POINTS-1];
+  logic signed [13:0] high_xy [0:POINTS-1];
+  logic signed [14:0] low_xy [0:POINTS-1];
+  logic signed [12:0] high_xt [0:POINTS-1];
+  logic signed [13:0] low_xt [0:POINTS-1];
+  logic signed [12:0] high_yt [0:POINTS-1];
+  logic signed [13:0] low_yt [0:POINTS-1];
+  logic               half_valid;
+  logic [29:0]        half_tags;
 
-  always_comb begin
+  always_ff @(posedge gated_clk) begin
     for (int point = 0; point < POINTS; point++) begin
-      square_x[point] = ix[point] * ix[point];
-      square_y[point] = iy[point] * iy[point];
-      cross_xy[point] = ix[point] * iy[point];
-      cross_xt[point] = ix[point] * it[point];
-      cross_yt[point] = iy[point] * it[point];
+      ix_delayed[point] <= ix[point];
+      iy_delayed[point] <= iy[point];
+      high_xy[point] <= ix[point] * $signed(iy[point][9:5]);
+      low_xy[point] <= ix[point] * $signed({1'b0, iy[point][4:0]});
+      high_xt[point] <= it[point] * $signed(ix[point][9:5]);
+      low_xt[point] <= it[point] * $signed({1'b0, ix[point][4:0]});
+      high_yt[point] <= it[point] * $signed(iy[point][9:5]);
+      low_yt[point] <= it[point] * $signed({1'b0, iy[point][4:0]});
+    end
+    half_tags <= difference_tags;
+    if (reset) begin
+      half_valid <= 1'b0;
+    end else begin
+      half_valid <= difference_valid;
     end
   end
 
-  // Keep 18 bits of the products with It, since |Ix It| stays below 2^17, and copy the sign to the port
+  // Square Ix and Iy and join the halves
+  // The products with It keep 18 bits, since |Ix It| stays below 2^17.
+  logic signed [19:0] square_x [0:POINTS-1];
+  logic signed [19:0] square_y [0:POINTS-1];
   logic signed [17:0] product_xt [0:POINTS-1];
   logic signed [17:0] product_yt [0:POINTS-1];
   logic [29:0]        product_tags;
+
+  always_comb begin
+    for (int point = 0; point < POINTS; point++) begin
+      square_x[point] = ix_delayed[point] * ix_delayed[point];
+      square_y[point] = iy_delayed[point] * iy_delayed[point];
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     for (int point = 0; point < POINTS; point++) begin
       grad_xx[18 * point +: 18] <= square_x[point][17:0];
       grad_yy[18 * point +: 18] <= square_y[point][17:0];
-      grad_xy[19 * point +: 19] <= cross_xy[point][18:0];
-      product_xt[point] <= cross_xt[point][17:0];
-      product_yt[point] <= cross_yt[point][17:0];
+      grad_xy[19 * point +: 19] <= 19'((19'(high_xy[point]) <<< 5) + 19'(low_xy[point]));
+      product_xt[point] <= 18'((18'(high_xt[point]) <<< 5) + 18'(low_xt[point]));
+      product_yt[point] <= 18'((18'(high_yt[point]) <<< 5) + 18'(low_yt[point]));
     end
-    product_tags <= difference_tags;
+    product_tags <= half_tags;
     if (reset) begin
       grad_valid <= 1'b0;
     end else begin
-      grad_valid <= difference_valid;
+      grad_valid <= half_valid;
     end
   end
 
+  // Copy the sign of the products with It to the port
   always_comb begin
     for (int point = 0; point < POINTS; point++) begin
       grad_xt[19 * point +: 19] = 19'(product_xt[point]);
