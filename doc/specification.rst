@@ -11,7 +11,7 @@ the fine level by the rounded and doubled coarse flow before it solves the
 residual. Flow leaves on one 64-bit AXI4-Stream, two Q8.8 vectors per beat.
 
 The block is built flat on sky130hd at 100 MHz, with twelve 512x32 line-buffer
-SRAMs and one 256x32 flow SRAM. It synthesizes to about 115,000 cells with two
+SRAMs and one 256x32 flow SRAM. It synthesizes to about 122,000 cells with two
 solver lanes, against the first estimate of 90,000 (the line-buffer pool and
 the gradient array came out larger than planned). Revision A is closed at the base outline.
 Revision B is built from revision A's frozen netlist on an outline whose east
@@ -575,7 +575,8 @@ Coarse rows write two columns a cycle without gaps and fine rows read one, so
 every later read also follows its write, at any stripe width.
 
 The accumulator and solver latency must stay under about 60 cycles, so that
-at full width the wait above costs nothing.
+at full width the wait above costs nothing. From the window bus to the solver
+output it is 30 advancing cycles.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -624,7 +625,7 @@ Floorplan
 
 Utilization is the standard-cell area of the scan-inserted netlist over the
 placeable core area, which is the core less the macros grown by their 10 um
-halos. The core is 3 by 2 and sized for 52%:
+halos. The core is 3 by 2 and sized for 52%. The figures below are those of run 006:
 
 .. list-table::
    :header-rows: 1
@@ -635,17 +636,16 @@ halos. The core is 3 by 2 and sized for 52%:
      - 3.683 mm2
    * - 256x32 SRAM with halo, 499.78 x 417.50 um
      - 0.209 mm2
-   * - Standard cells of the scan-inserted netlist, 1.283 mm2, at 51.6%
-     - 2.478 mm2 placeable
-   * - Core, 3074.64 x 2056.32 um
-     - 6.322 mm2
-   * - Die, 3094.64 x 2098.12 um
-     - 6.493 mm2 (limit 7 mm2)
+   * - Standard cells of the scan-inserted netlist, 1.388 mm2, at 52.0%
+     - 2.664 mm2 placeable
+   * - Core, 3123.86 x 2083.52 um
+     - 6.509 mm2
+   * - Die, 3143.86 x 2125.32 um
+     - 6.682 mm2 (limit 7 mm2)
 
 The macro rows stand flush with the north and south core edges, so the parts
 of their halos outside the core do not count, and the placeable area is the
-core less 3.844 mm2. Rows snap to the site grid, which leaves 51.6% where 52%
-was asked. The floorplan script derives the outline from the scan-inserted
+core less 3.845 mm2. The floorplan script derives the outline from the scan-inserted
 cell area of each netlist and prints it, so these figures move with the RTL. The macro rows
 need a die at least 2968 um wide, which 52% gives from about 1.02 mm2 of
 cells upwards. The twelve line-buffer SRAMs stand in two rows of six

@@ -68,3 +68,13 @@ of setup uncertainty. Overflow and DRC count wait for routing.
      -
      - 115,217
      - 6.49 mm2
+   * - 006
+     - ``99e31af``
+     - detailed placement, repaired
+     - -0.14 ns
+     - -0.55 ns
+     - +0.64 ns
+     -
+     -
+     - 121,567
+     - 6.68 mm2
