@@ -45,3 +45,28 @@ proc ofe_scan_twin {master_name} {
 proc ofe_is_scan_flop {master_name} {
   regexp {__s(e)?df} $master_name
 }
+
+# Return the flops whose D pins a net reaches, directly or through buffers and inverters
+proc capture_flops {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+      continue
+    }
+    if {$depth == 0} continue
+    set outputs [lmap pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set pin } else continue
+    }]
+    set inputs [lmap pin [$inst getITerms] {
+      if {[$pin isInputSignal]} { set pin } else continue
+    }]
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+    lappend found {*}[capture_flops [[lindex $outputs 0] getNet] [expr {$depth - 1}]]
+  }
+  lsort -unique $found
+}

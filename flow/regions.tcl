@@ -8,30 +8,6 @@ set row_height [ofe_dbu $::ofe_row_height]
 set site_width [ofe_dbu $::ofe_site_width]
 set fence_margin [ofe_dbu $::ofe_fence_margin]
 
-# Return the flops whose D pins a net reaches, directly or through buffers and inverters
-proc capture_flops {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    if {[$master isSequential]} {
-      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
-      continue
-    }
-    if {$depth == 0} continue
-    set outputs [lmap pin [$inst getITerms] {
-      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set pin } else continue
-    }]
-    set inputs [lmap pin [$inst getITerms] {
-      if {[$pin isInputSignal]} { set pin } else continue
-    }]
-    if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
-    lappend found {*}[capture_flops [[lindex $outputs 0] getNet] [expr {$depth - 1}]]
-  }
-  lsort -unique $found
-}
 
 # Snap a coordinate down to the grid of the core's sites or rows
 proc snap {value origin pitch} {

@@ -1,5 +1,7 @@
 # Placement density and SRAM read distances
 
+source [file join [file dirname [info script]] .. flow common.tcl]
+
 set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/flow/results/sky130hd/ofe/base/3_3_place_gp.odb"}]
 read_db $database
 set block [ord::get_db_block]
@@ -70,30 +72,6 @@ dict for {name region} $regions {
   puts [format "%-18s %10.0f %10.0f %7.1f%% %s" $name $row_area $cell_area $density $mark]
 }
 
-# Return the flops whose D pins a net reaches, directly or through buffers and inverters
-proc capture_flops {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    if {[$master isSequential]} {
-      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
-      continue
-    }
-    if {$depth == 0} continue
-    set outputs [lmap pin [$inst getITerms] {
-      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set pin } else continue
-    }]
-    set inputs [lmap pin [$inst getITerms] {
-      if {[$pin isInputSignal]} { set pin } else continue
-    }]
-    if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
-    lappend found {*}[capture_flops [[lindex $outputs 0] getNet] [expr {$depth - 1}]]
-  }
-  lsort -unique $found
-}
 
 # Measure from each SRAM read pin to its capture registers
 puts [format "\n%-40s %6s %6s %10s" sram pins flops worst_um]
