@@ -95,7 +95,7 @@ module ofe_out (
   assign spare_valid_next = head_load ? (spare_valid && push) : (spare_valid || push);
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    if (head_load && (spare_valid || push)) begin
       if (spare_valid) begin
         m_flow_tdata <= spare_data;
         m_flow_tlast <= spare_last;
@@ -116,6 +116,8 @@ module ofe_out (
     end
     if (reset) begin
       m_flow_tvalid <= 1'b0;
+      m_flow_tlast <= 1'b0;
+      m_flow_tuser <= 5'd0;
       spare_valid <= 1'b0;
       adv <= 1'b0;
     end else begin
