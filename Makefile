@@ -8,6 +8,7 @@ PYTHON ?= python3
 include flow/Makefile.inc
 include tools/equiv.mk
 include tools/sim.mk
+include tools/scan.mk
 
 .PHONY: help cases check-model bench early ci
 
@@ -16,9 +17,11 @@ help:
 	@echo "make check-model    run the model's self-checks"
 	@echo "make bench          sign-off checks lock, design, bench and mutants"
 	@echo "make sim            every bench run in four states, with assertions"
+	@echo "make xcheck         no control output unknown after reset, RTL and netlist"
 	@echo "make synth          synthesis into build/synth"
 	@echo "make place          floorplan, scan and placement into build/flow"
 	@echo "make early          early sign-off on the placed DEF"
+	@echo "make scan-sim       shift every scan chain of the placed netlist"
 	@echo "make equiv          equivalence of the synthesized netlist with the RTL"
 	@echo "make equiv-placed   equivalence of the placed netlist with the RTL"
 	@echo "make ci             everything that CI runs"
