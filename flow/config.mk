@@ -53,3 +53,32 @@ export OFE_SCAN_NETLIST = $(WORK_HOME)/ofe_scan.v
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+
+# Reports, which the flow's own stage reports replace
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# The tree step repairs nothing itself, because the constraints must be read
+# again once the tree stands (cts.tcl does that, then repairs)
+export SKIP_CTS_REPAIR_TIMING = 1
+# An inverter tree reaches the far rows in fewer, faster stages than the stock
+# clkbuf_1 family, whose tree came out over 4.2 ns at the slow corner
+export CTS_ARGS = -repair_clock_nets -max_skew 0.25 -max_slew 0.25 \
+	-buf_list {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+export OFE_SDC = $(SDC_FILE)
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_antennas.tcl
+# Antennas are repaired with a margin in route_antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 40
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Finish
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,0 +1,20 @@
+# Clock tree sinks
+
+# Return the rising-edge register clock pins of a clock, SRAM clock pins included.
+# Clock gates and the lockup latches are no sinks of the tree.
+proc ofe_clock_sinks {clock} {
+  all_registers -clock $clock -edge_triggered -clock_pins
+}
+
+# Return {count min mean max} of the late arrival at the given pins, in ns
+proc ofe_arrival_spread {pins {property arrival_max_rise}} {
+  set times {}
+  foreach pin $pins {
+    set time [get_property $pin $property]
+    if {$time eq "" || ![string is double $time]} continue
+    lappend times $time
+  }
+  if {![llength $times]} { return [list 0 0 0 0] }
+  list [llength $times] [tcl::mathfunc::min {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]
+}

@@ -1,0 +1,73 @@
+# Routed timing ECO
+
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set results $::env(RESULTS_DIR)
+set_thread_count 8
+
+# Load both corners, the SRAM views in each
+define_corners slow fast
+read_liberty -corner slow $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach view [glob $::env(SRAM_VIEWS)/*.lib] {
+  read_liberty -corner slow $view
+  read_liberty -corner fast $view
+}
+read_db $::env(STAGE_DB)
+
+# Leave the scan controls free, as the flow does, so that shift paths get hold repair too
+set ::env(OFE_SCAN_FREE) 1
+set ::clock_tree_built 1
+read_sdc constraints/ofe_func.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Extract each corner with the kit's rules, max at the slow and min at the fast one
+proc extract_corners {results} {
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $results/eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/eco_$corner.spef
+  }
+}
+
+proc report_slack {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts [format "eco: %s, setup WNS %.3f TNS %.2f ns, hold WNS %.3f ns" $label $setup $tns $hold]
+  list $setup $hold
+}
+
+extract_corners $results
+lassign [report_slack "routed"] setup hold
+
+# Leave a database that meets timing as it is
+if {$setup >= 0 && $hold >= 0} {
+  write_db $::env(ECO_OUT)
+  puts "eco: routed timing met, database kept unchanged"
+  return
+}
+
+# Repair on extracted parasitics, then route the touched nets again
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $results/eco_drc.rpt -droute_end_iter 30 -verbose 0
+
+# Repeat antenna repair, since rerouted long nets can break the rules again
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $results/eco_drc.rpt -droute_end_iter 30 -verbose 0
+}
+puts "eco: [check_antennas] nets break antenna rules after the repair"
+
+extract_corners $results
+report_slack "after the ECO"
+write_db $::env(ECO_OUT)
+puts "eco: wrote $::env(ECO_OUT)"
