@@ -78,3 +78,13 @@ of setup uncertainty. Overflow and DRC count wait for routing.
      -
      - 121,567
      - 6.68 mm2
+   * - 007
+     - ``402f4ce``
+     - global route, failed
+     - +0.16 ns (after the tree)
+     -
+     - +0.49 ns (ss), +0.14 ns (ff)
+     - 30,294
+     -
+     - 121,567
+     - 6.68 mm2
