@@ -195,6 +195,10 @@ module ofe_tb;
   int          burst_limit = 0;
   int          stall_cycles = 0;
   int          held_beat_cycles = 0;
+  int          sweep_first_row = 0;
+  int          sweep_stripes = 0;
+  int          sweep_first_beat = 0;
+  int          sweep_stalls = 0;
 
   // Clocks
   initial begin
@@ -255,13 +259,14 @@ module ofe_tb;
   localparam int FRAME_FLAT = 1;
   localparam int FRAME_MOVING = 2;
   int          frame_kind = FRAME_CASE;
+  int          frame_shift = 8;
 
   function automatic logic [7:0] made_pixel(input int stream, input int column, input int row);
     real x;
     real y;
     if (frame_kind == FRAME_FLAT) return 8'd77;
-    x = real'(stream == 0 ? column - 8 : column);
-    y = real'(stream == 0 ? row + 8 : row);
+    x = real'(stream == 0 ? column - frame_shift : column);
+    y = real'(stream == 0 ? row + frame_shift : row);
     return 8'($rtoi(128.0 + 50.0 * $sin(x * 0.157) + 50.0 * $cos(y * 0.0604 + 0.3 * $sin(x * 0.05)) + 8.0 * $sin(x * 2.1 + y * 1.3)));
   endfunction
 
@@ -421,6 +426,14 @@ module ofe_tb;
       ready_hold <= ready_hold - 1;
     end else if (ready_mode == 0) begin
       ready_level <= 1'b1;
+    end else if (ready_mode == 4) begin
+      // Stall once in each row group, one beat further into the group's even fine row than in the group before
+      ready_level <= 1'b1;
+      if (taken && out_active && !out_ignore && sweep_taken(out_index)) begin
+        ready_level <= 1'b0;
+        ready_hold <= stall_cycles;
+        sweep_stalls <= sweep_stalls + 1;
+      end
     end else if (ready_mode == 3) begin
       // Stall for long after a short burst, and lengthen the burst each time so that stalls start at every phase of a row
       ready_level <= !ready_level;
@@ -449,6 +462,21 @@ module ofe_tb;
   end
 
   assign m_flow_tready = ready_level;
+
+  // Say whether the stall sweep stalls after this beat
+  // Odd stripes sweep backwards, so that two different rows stall at each beat.
+  function automatic bit sweep_taken(input int index);
+    int group_beats;
+    int group;
+    int coarse_row;
+    int step;
+    group_beats = 5 * stripe_cols / 2;
+    group = index / group_beats;
+    coarse_row = group % (rows / 4);
+    if (group / (rows / 4) >= sweep_stripes || coarse_row < sweep_first_row) return 1'b0;
+    step = (group / (rows / 4)) % 2 == 0 ? coarse_row - sweep_first_row : rows / 4 - 1 - coarse_row;
+    return index % group_beats == stripe_cols / 2 + sweep_first_beat + step;
+  endfunction
 
   // Progress watchdog
   int idle_cycles = 0;
@@ -877,12 +905,49 @@ module ofe_tb;
     clear_irq_status();
   endtask
 
+  // Run moving frames unstalled, then again with one long stall per row group that sweeps over the beats of the even fine row
+  // A stall that starts as the odd fine row starts holds the last reads of the even row in the banks while the input refills the pool, so the output changes if a slot is freed early. Sweeping the start over many beats keeps this independent of the pipeline latency.
+  task automatic compare_stall_sweep(input int new_rows, input int new_stripe_cols, input int new_stripes, input int sweep_from_beat);
+    frame_kind = FRAME_MOVING;
+
+    // Move by 9 pixels, so that the warped frames never match exactly and every window pixel reaches the fine result
+    frame_shift = 9;
+    set_geometry(new_rows, new_stripe_cols, new_stripes, 32'h0);
+    program_case(case_camera);
+    record_output = 1'b1;
+    ready_mode = 0;
+    start_job();
+    finish_job(DONE, 32'h0, 1'b0);
+    clear_irq_status();
+
+    // Leave out the first 12 fine rows, which free no slot, and the last stripe, whose right edge replicates the frame edge
+    record_output = 1'b0;
+    ready_mode = 4;
+    sweep_stalls = 0;
+    sweep_first_row = 6;
+    sweep_first_beat = sweep_from_beat;
+    sweep_stripes = new_stripes - 1;
+    stall_cycles = 120;
+    $display("[%0d] same job again, stalled for %0d cycles once in each row group from coarse row %0d of the first %0d stripes, after beats %0d to %0d of the even fine row",
+             clk_count, stall_cycles, sweep_first_row, sweep_stripes, sweep_first_beat, sweep_first_beat + new_rows / 4 - sweep_first_row - 1);
+    start_job();
+    finish_job(DONE, 32'h0, 1'b0);
+    clear_irq_status();
+    $display("[%0d] %0d stalls swept over the even fine rows", clk_count, sweep_stalls);
+    if (sweep_stalls != sweep_stripes * (rows / 4 - sweep_first_row))
+      report_error($sformatf("%0d stalls in the sweep, not %0d", sweep_stalls, sweep_stripes * (rows / 4 - sweep_first_row)));
+    frame_shift = 8;
+  endtask
+
   task automatic run_narrow();
     run_plain_job();
     clear_irq_status();
     stall_cycles = 80;
     compare_under_stalls(64, 20, 5);
     compare_under_stalls(64, 20, 20);
+
+    // Rows of 70 columns start without waiting for the flow buffer, and the sweep covers beats 14 to 47 of the even fine row
+    compare_stall_sweep(160, 70, 3, 14);
   endtask
 
   // Hold one stream from the first beat, then each in turn
