@@ -1,0 +1,128 @@
+Verification
+============
+
+The self-checking testbench ``tb/ofe_tb.sv`` drives ``ofe`` only through its
+ports and compares every output beat (data, ``tlast`` and ``tuser``) with the
+beats that the bit-exact model in ``model/`` wrote into ``tests/cases/``. The
+testbench builds the input beats from the case's two frames as the
+specification says, so the frames are the only input. The sign-off command
+runs it in Verilator, and ``make sim`` runs the same runs in the four-state
+simulator, which also checks the RTL's assertions.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it checks beyond the output beats
+   * - ``workload``
+     - 1920x1080, four stripes
+     - Prints ``FIGURE frame_cycles``; FRAME_CYCLES equals the bench's count
+   * - ``seams``
+     - objects across every stripe seam
+     - Random input stalls, a first beat offered late
+   * - ``motion_edge``
+     - motion edge between neighbouring coarse columns
+     - Each output column takes its own coarse offset
+   * - ``narrow``
+     - K = 8, motion changing every few rows
+     - Output backpressure; a job repeated under output stalls swept across
+       the rows must give the unstalled output
+   * - ``backpressure``
+     - small
+     - Random ``m_flow_tready`` bursts and input gaps
+   * - ``stall_one``
+     - small
+     - One input stream held for long stretches while the other runs
+   * - ``malformed``
+     - small
+     - Wrong ``tlast`` and ``tuser`` on both streams: ERROR, ERROR_INFO,
+       outputs unchanged
+   * - ``core_reset``
+     - small
+     - ``rst_n`` alone mid-traffic at both ``clk`` parities after an odd
+       number of STARTs, an access in the first cycle after
+   * - ``axil_reset``
+     - small
+     - ``axil_rst_n`` alone mid-job after an odd number of STARTs
+   * - ``regs``
+     - small
+     - Register map, strobes, W1C, every row of the concurrent-request table
+   * - ``flat``
+     - flat areas, other geometries
+     - Invalid vectors, threshold 0, rows of an odd number of pool words
+   * - ``extremes``
+     - window sums at their bounds
+     - 30-bit window sums
+
+Project checks
+--------------
+
+Each of these has a make target and a second target that must fail on a
+bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Bad input
+   * - ``check-model``
+     - The model's recurrence, rounding, sign and scale, and each case's
+       sensitivity to the faults it is meant to catch
+     - Planted faults in the model
+   * - ``sim``
+     - Every bench run in four states, with the warped-fetch assertion
+     - ``sim-assert-bad``: a pool that expects its pixels a cycle early
+   * - ``xcheck``
+     - No control output unknown after reset, RTL and synthesized netlist
+     - ``xcheck-bad``: one control register without its reset
+   * - ``scan-sim``
+     - Patterns through all 16 chains of the placed netlist in shift mode,
+       each at its stitched length
+     - ``scan-sim-bad``: two links swapped, one link cut
+   * - ``check-floorplan``
+     - Layers, macros, orientation, legality, supplies, resets, halos,
+       keep-outs, utilization, pin sides, chains
+     - ``check-floorplan-bad``: a spoiled database and settings
+   * - ``measure-placement``
+     - Density of the band and the channels, read pin to capture register
+     -
+   * - ``check-placed-slack``
+     - Setup and hold at placement
+     -
+   * - ``equiv``, ``equiv-placed``
+     - Synthesized and placed netlists equal to the RTL in functional mode
+     - ``equiv-bad``: one gate changed
+   * - ``clock-report``
+     - Insertion delay, skew and sink slew per clock and corner
+     - ``clock-report-bad``: a skew limit the design misses
+
+Coverage and mutants
+--------------------
+
+At commit ``0679906`` the runs reach 99.6% of the RTL's lines and 99.0% of
+its branches, and catch 28 of 30 mutants over all modules and 19 of 20 in
+control logic. Three survive:
+
+- ``u_sched.cycle_count`` with its clear stuck on: it differs only once the
+  24-bit cycle counter saturates, after 16.8 million cycles, about 180 s of
+  simulation against the 40 s that all runs may take.
+- ``u_sched.issue_read`` without its reset: after a one-cycle core reset it
+  makes one stray port-1 read that loads a hold register, which the next
+  job's first read overwrites before any window uses it. No port shows it.
+- ``u_decimator.pop`` with one term inverted: it needs the previous frame's
+  coarse write queue full at a coarse push with no grant in that cycle. 80
+  runs over widths, stream skews and stalls never reached the state one
+  step before it.
+
+Not covered
+-----------
+
+The equivalence proofs hold ``test_mode`` and ``scan_en`` at 0, so scan and
+test mode rest on the scan shift simulation alone, and no capture cycle is
+simulated. Glitches on clocks and resets are left to timing and the
+sign-off command's crossing check.
