@@ -45,14 +45,21 @@ if {$core_width + 2 * $::ofe_margin_ew < $least_die_width} {
 set core_bottom [expr {$::ofe_margin_north + fmod(1.1 - $::ofe_margin_north - $line_height + 6.9 * 200, 6.9)}]
 set core_bottom [expr {round($core_bottom * 100) / 100.0}]
 
-# Choose the row count that puts the north row's top edge, the core top, near such a line too
-set rows [expr {int(ceil($core_height / $::ofe_row_height))}]
-while {1} {
-  set residue [expr {fmod($core_bottom + $rows * $::ofe_row_height, 6.9)}]
-  if {$residue >= 0.8 && $residue <= 1.5} break
-  incr rows
+# Choose the row count nearest the 3:2 height that puts the north row's top edge,
+# the core top, near such a line too. Such counts can lie 18 rows apart, so the
+# width then takes up the difference to keep 52%, and the aspect moves by a
+# percent or two rather than the utilization by several points.
+set ideal_rows [expr {round($core_height / $::ofe_row_height)}]
+for {set step 0} {$step < 40} {incr step} {
+  set found 0
+  foreach rows [list [expr {$ideal_rows - $step}] [expr {$ideal_rows + $step}]] {
+    set residue [expr {fmod($core_bottom + $rows * $::ofe_row_height, 6.9)}]
+    if {$residue >= 0.8 && $residue <= 1.5} { set found 1; break }
+  }
+  if {$found} break
 }
 set core_height [expr {$rows * $::ofe_row_height}]
+set core_width [expr {max(($cell_area / $target_util + $blocked) / $core_height, $least_die_width - 2 * $::ofe_margin_ew)}]
 set core_width [expr {ceil($core_width / $::ofe_site_width) * $::ofe_site_width}]
 set die_width [expr {$core_width + 2 * $::ofe_margin_ew}]
 set die_height [expr {$core_bottom + $core_height + $::ofe_margin_north}]
