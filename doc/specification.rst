@@ -576,7 +576,7 @@ every later read also follows its write, at any stripe width.
 
 The accumulator and solver latency must stay under about 60 cycles, so that
 at full width the wait above costs nothing. From the window bus to the solver
-output it is 30 advancing cycles.
+output it is 32 advancing cycles.
 
 Cycle budget
 ~~~~~~~~~~~~

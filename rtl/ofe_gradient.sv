@@ -47,29 +47,53 @@ module ofe_gradient (
   // Sum both frames for the central differences
   logic [7:0] previous [0:3][0:12];
   logic [7:0] current [0:3][0:12];
-  logic [8:0] frame_sum [0:3][0:12];
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
       for (int row = 0; row < 13; row++) begin
         previous[column][row] = win_prv[8 * (4 * row + column) +: 8];
         current[column][row] = win_cur[8 * (4 * row + column) +: 8];
-        frame_sum[column][row] = {1'b0, previous[column][row]} + {1'b0, current[column][row]};
       end
+    end
+  end
+
+  // Register the frame sums and It
+  // Only the inner columns keep their top and bottom rows, since Ix never reads those of the outer columns.
+  logic [8:0]        frame_sum [0:3][0:12];
+  logic signed [8:0] it_early [0:POINTS-1];
+  logic              sum_valid;
+  logic [29:0]       sum_tags;
+
+  always_ff @(posedge gated_clk) begin
+    for (int column = 0; column < 4; column++) begin
+      for (int row = 0; row < 13; row++) begin
+        if (column == 1 || column == 2 || (row > 0 && row < 12)) begin
+          frame_sum[column][row] <= {1'b0, previous[column][row]} + {1'b0, current[column][row]};
+        end
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        it_early[ROWS * c + r] <= $signed({1'b0, current[c + 1][r + 1]}) - $signed({1'b0, previous[c + 1][r + 1]});
+      end
+    end
+    sum_tags <= {win_level, win_row, win_col, win_first, win_last, win_job_first, win_job_last, win_offset};
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= win_valid;
     end
   end
 
   // Take the differences of the two entering columns
   logic signed [9:0] ix_next [0:POINTS-1];
   logic signed [9:0] iy_next [0:POINTS-1];
-  logic signed [8:0] it_next [0:POINTS-1];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int r = 0; r < ROWS; r++) begin
         ix_next[ROWS * c + r] = $signed({1'b0, frame_sum[c + 2][r + 1]}) - $signed({1'b0, frame_sum[c][r + 1]});
         iy_next[ROWS * c + r] = $signed({1'b0, frame_sum[c + 1][r + 2]}) - $signed({1'b0, frame_sum[c + 1][r]});
-        it_next[ROWS * c + r] = $signed({1'b0, current[c + 1][r + 1]}) - $signed({1'b0, previous[c + 1][r + 1]});
       end
     end
   end
@@ -84,12 +108,12 @@ module ofe_gradient (
   always_ff @(posedge gated_clk) begin
     ix <= ix_next;
     iy <= iy_next;
-    it <= it_next;
-    difference_tags <= {win_level, win_row, win_col, win_first, win_last, win_job_first, win_job_last, win_offset};
+    it <= it_early;
+    difference_tags <= sum_tags;
     if (reset) begin
       difference_valid <= 1'b0;
     end else begin
-      difference_valid <= win_valid;
+      difference_valid <= sum_valid;
     end
   end
 

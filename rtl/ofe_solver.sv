@@ -33,10 +33,10 @@ module ofe_solver #(
   output logic [5:0]  sol_coarse
 );
 
-  // Input capture, two multiply stages, the determinant check, the dividend, 15 quotient bits and the output
-  localparam int STAGES = 21;
+  // Input capture, three multiply stages, the determinant check, the dividend, 15 quotient bits and the output
+  localparam int STAGES = 22;
   localparam int QUOTIENT_BITS = 15;
-  localparam int DIVIDE_FIRST = 5;
+  localparam int DIVIDE_FIRST = 6;
 
   logic gated_clk;
 
@@ -100,12 +100,9 @@ module ofe_solver #(
     by <= 22'($signed(acc_syt) >>> 8);
   end
 
-  // Split each multiplier into three parts (bits 7:0, 14:8 and 21:15)
+  // Pair the factors of det, nx and ny
   logic signed [21:0] left [0:5];
   logic signed [21:0] right [0:5];
-  logic signed [29:0] partial_low [0:5];
-  logic signed [28:0] partial_middle [0:5];
-  logic signed [28:0] partial_high [0:5];
 
   assign left[0] = axx;
   assign right[0] = ayy;
@@ -120,25 +117,77 @@ module ofe_solver #(
   assign left[5] = axx;
   assign right[5] = by;
 
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < 6; index++) begin
-      partial_low[index] <= 30'(left[index]) * $signed({1'b0, right[index][7:0]});
-      partial_middle[index] <= 29'(left[index]) * $signed({1'b0, right[index][14:8]});
-      partial_high[index] <= 29'(left[index]) * 29'($signed(right[index][21:15]));
-    end
-  end
+  // Pick one radix-4 Booth row, from the factor and three bits of the multiplier
+  // A negative row is left in ones' complement, and its missing 1 is added by the caller at the row's lowest bit.
+  function automatic logic signed [22:0] booth_row(input logic signed [21:0] factor, input logic [2:0] bits);
+    case (bits)
+      3'b001, 3'b010: return 23'(factor);
+      3'b011:         return 23'(factor) <<< 1;
+      3'b100:         return ~(23'(factor) <<< 1);
+      3'b101, 3'b110: return ~23'(factor);
+      default:        return 23'sd0;
+    endcase
+  endfunction
 
-  // Combine the parts into det, nx and ny
-  logic signed [43:0] product [0:5];
-  logic signed [43:0] det;
-  logic signed [43:0] nx;
-  logic signed [43:0] ny;
+  // Recode the right factors into eleven Booth digits
+  logic signed [22:0] row [0:5][0:10];
+  logic [10:0]        negative_row [0:5];
 
   always_comb begin
     for (int index = 0; index < 6; index++) begin
-      product[index] = 44'(partial_low[index]) + (44'(partial_middle[index]) <<< 8) + (44'(partial_high[index]) <<< 15);
+      for (int digit = 0; digit < 11; digit++) begin
+        if (digit == 0) begin
+          row[index][digit] = booth_row(left[index], {right[index][1:0], 1'b0});
+          negative_row[index][digit] = right[index][1];
+        end else begin
+          row[index][digit] = booth_row(left[index], right[index][2 * digit + 1 -: 3]);
+          negative_row[index][digit] = right[index][2 * digit + 1] & ~(right[index][2 * digit] & right[index][2 * digit - 1]);
+        end
+      end
     end
   end
+
+  // Sum the rows of digits 0-3, 4-7 and 8-10 into three parts
+  // The missing 1 of a negative row sits in a free low bit of the next row, so a part adds at most four operands.
+  // That of the last row in each part waits in partial_carry and is added with the parts.
+  logic signed [29:0] partial_low [0:5];
+  logic signed [29:0] partial_middle [0:5];
+  logic signed [27:0] partial_high [0:5];
+  logic [2:0]         partial_carry [0:5];
+
+  always_ff @(posedge gated_clk) begin
+    for (int index = 0; index < 6; index++) begin
+      partial_low[index] <= 30'(row[index][0])
+        + 30'($signed({row[index][1], 1'b0, negative_row[index][0]}))
+        + 30'($signed({row[index][2], 1'b0, negative_row[index][1], 2'b00}))
+        + 30'($signed({row[index][3], 1'b0, negative_row[index][2], 4'b0000}));
+      partial_middle[index] <= 30'(row[index][4])
+        + 30'($signed({row[index][5], 1'b0, negative_row[index][4]}))
+        + 30'($signed({row[index][6], 1'b0, negative_row[index][5], 2'b00}))
+        + 30'($signed({row[index][7], 1'b0, negative_row[index][6], 4'b0000}));
+      partial_high[index] <= 28'(row[index][8])
+        + 28'($signed({row[index][9], 1'b0, negative_row[index][8]}))
+        + 28'($signed({row[index][10], 1'b0, negative_row[index][9], 2'b00}));
+      partial_carry[index] <= {negative_row[index][10], negative_row[index][7], negative_row[index][3]};
+    end
+  end
+
+  // Join the parts into the six products
+  logic signed [43:0] product [0:5];
+
+  always_ff @(posedge gated_clk) begin
+    for (int index = 0; index < 6; index++) begin
+      product[index] <= 44'(partial_low[index])
+        + (44'(partial_middle[index]) <<< 8)
+        + (44'(partial_high[index]) <<< 16)
+        + 44'({partial_carry[index][2], 5'd0, partial_carry[index][1], 7'd0, partial_carry[index][0], 6'd0});
+    end
+  end
+
+  // Take the differences into det, nx and ny
+  logic signed [43:0] det;
+  logic signed [43:0] nx;
+  logic signed [43:0] ny;
 
   always_ff @(posedge gated_clk) begin
     det <= product[0] - product[1];
