@@ -11,7 +11,7 @@ the fine level by the rounded and doubled coarse flow before it solves the
 residual. Flow leaves on one 64-bit AXI4-Stream, two Q8.8 vectors per beat.
 
 The block is built flat on sky130hd at 100 MHz, with twelve 512x32 line-buffer
-SRAMs and one 256x32 flow SRAM. It synthesizes to about 122,000 cells with two
+SRAMs and one 256x32 flow SRAM. It synthesizes to about 126,000 cells with two
 solver lanes, against the first estimate of 90,000 (the line-buffer pool and
 the gradient array came out larger than planned). Revision A is closed at the base outline.
 Revision B is built from revision A's frozen netlist on an outline whose east
@@ -625,7 +625,7 @@ Floorplan
 
 Utilization is the standard-cell area of the scan-inserted netlist over the
 placeable core area, which is the core less the macros grown by their 10 um
-halos. The core is 3 by 2 and sized for 52%. The figures below are those of run 006:
+halos. The core is 3 by 2 and sized for 52%. The figures below are those of run 009:
 
 .. list-table::
    :header-rows: 1
@@ -636,16 +636,16 @@ halos. The core is 3 by 2 and sized for 52%. The figures below are those of run 
      - 3.683 mm2
    * - 256x32 SRAM with halo, 499.78 x 417.50 um
      - 0.209 mm2
-   * - Standard cells of the scan-inserted netlist, 1.388 mm2, at 52.0%
-     - 2.664 mm2 placeable
-   * - Core, 3123.86 x 2083.52 um
-     - 6.509 mm2
-   * - Die, 3143.86 x 2125.32 um
-     - 6.682 mm2 (limit 7 mm2)
+   * - Standard cells of the scan-inserted netlist, 1.433 mm2, at 52.0%
+     - 2.747 mm2 placeable
+   * - Core, 3163.88 x 2083.52 um
+     - 6.592 mm2
+   * - Die, 3183.88 x 2125.32 um
+     - 6.767 mm2 (limit 7 mm2)
 
 The macro rows stand flush with the north and south core edges, so the parts
 of their halos outside the core do not count, and the placeable area is the
-core less 3.845 mm2. The floorplan script derives the outline from the scan-inserted
+core less 3.845 mm2, and the rows snap to a 6.9 um line, so the width takes up the difference and the aspect is 1.50 within about 1%. The floorplan script derives the outline from the scan-inserted
 cell area of each netlist and prints it, so these figures move with the RTL. The macro rows
 need a die at least 2968 um wide, which 52% gives from about 1.02 mm2 of
 cells upwards. The twelve line-buffer SRAMs stand in two rows of six

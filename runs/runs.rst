@@ -88,3 +88,23 @@ of setup uncertainty. Overflow and DRC count wait for routing.
      -
      - 121,567
      - 6.68 mm2
+   * - 008
+     - ``40ea89d``
+     - global route, failed
+     -
+     -
+     -
+     - 14,578
+     -
+     - 122,854
+     - not recorded
+   * - 009
+     - ``b452434``
+     - detailed placement, repaired
+     - +0.03 ns
+     - 0
+     - +0.66 ns
+     -
+     -
+     - 125,642
+     - 6.77 mm2
