@@ -10,7 +10,8 @@ and their north-south positions.
 Views
 -----
 
-``make views`` writes, for each revision, into ``build/views/REV/``:
+Each revision is handed over as the views below. None exists yet, because
+revision A is not routed; the list fixes their names.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,8 @@ Views
    * - Constraints
      - ``ofe_func.sdc``, ``ofe_shift.sdc``
 
-Each timing view is written in a session with one corner loaded, from a
-constraint file without the port driving cells, so that the fast view
+Each timing view is to be written in a session with one corner loaded, from
+a constraint file without the port driving cells, so that the fast view
 carries fast clock-to-output delays.
 
 Clocks
