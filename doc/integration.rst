@@ -41,11 +41,11 @@ Clocks
 Drive ``clk`` at 100 MHz and ``axil_clk`` at 50 MHz from the same source,
 with rising edges aligned. The block times paths between them as
 synchronous and has no synchronizer between them, so a phase error between
-the two clocks eats into those paths. Each tree inside the block starts with
-a delay section and gives 3.5 to 4.0 ns of insertion delay at the slow
-corner to every flop and SRAM clock pin, with at most 0.6 ns of skew, to
-match the trees of the neighbouring blocks. Port budgets count from the
-mean clock arrival at the block's registers.
+the two clocks eats into those paths. Each tree inside the block is built
+to give 3.5 to 4.0 ns of insertion delay at the slow corner to every flop and
+SRAM clock pin, with at most 0.6 ns of skew, to match the trees of the
+neighbouring blocks; the README gives the figures measured so far. Port
+budgets count from the mean clock arrival at the block's registers.
 
 In the scan shift mode, drive both clock ports with the 25 MHz shift clock,
 hold ``test_mode`` and ``scan_en`` at 1, and shift through ``scan_in`` and

@@ -616,9 +616,10 @@ Clock trees
 -----------
 
 In shift mode the tester drives both clock ports with the 25 MHz shift clock.
-Each tree starts with a delay section, so that every flop and SRAM clock pin
-sees 3.5 to 4.0 ns of insertion delay at the slow corner, with skew within
-0.6 ns. SRAM clock pins are balanced with the flops.
+Each tree gets a delay section at its root where the tree alone falls short,
+so that every flop and SRAM clock pin sees 3.5 to 4.0 ns of insertion delay at
+the slow corner, with skew within 0.6 ns. The tree of ``clk`` reaches the
+window on its own; ``axil_clk`` takes four delay cells. SRAM clock pins are balanced with the flops.
 
 Floorplan
 ---------
