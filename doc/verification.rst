@@ -104,7 +104,7 @@ bad input.
 Coverage and mutants
 --------------------
 
-At commit ``0679906`` the runs reach 99.6% of the RTL's lines and 99.0% of
+At commit ``15f6094`` the runs reach 99.7% of the RTL's lines and 99.0% of
 its branches, and catch 28 of 30 mutants over all modules and 19 of 20 in
 control logic. Three survive:
 
