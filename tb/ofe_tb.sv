@@ -220,7 +220,7 @@ module ofe_tb;
       fail_now($sformatf("watchdog: %0d clk cycles, %0d of %0d output beats", clk_count, out_index, out_beats));
   end
 
-  // Report helpers
+  // Reports
   task automatic report_error(input string text);
     error_count++;
     $display("ERROR [cycle %0d] %s", clk_count, text);
