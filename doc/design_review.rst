@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in
 it, against the requirements alone. Each row gives the failing case that was
 shown, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows R12 to R14 come from a second review of the plan.
-The status column says what has run so far and what it showed.
+Row R15 comes from the first global route. The status column says what has
+run so far and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,15 @@ The status column says what has run so far and what it showed.
        asynchronous set or reset); the crossings check of the sign-off
        command.
      - no flop with an asynchronous set or reset (floorplan check); crossings check open
+   * - R15
+     - high
+     - At 52%, global route overflows: placement fills the channels with free
+       cells, so 330 to 490 nets leave each 60 um mouth against about 180
+       tracks, and with the channels emptied about 2,200 nets still cross the
+       middle of the band east to west, more than its horizontal tracks.
+     - None yet. Emptying the channels and widening them to 84 um halves the
+       overflow but puts the band over its 65% density limit; closing needs
+       about 10% more band height or 200 to 300 fewer east-west nets.
+     - Global route with no overflow, with the congestion figures in the run
+       record.
+     - open (runs 007 and 008)
