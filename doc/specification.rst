@@ -618,8 +618,10 @@ Clock trees
 In shift mode the tester drives both clock ports with the 25 MHz shift clock.
 Each tree gets a delay section at its root where the tree alone falls short,
 so that every flop and SRAM clock pin sees 3.5 to 4.0 ns of insertion delay at
-the slow corner, with skew within 0.6 ns. The tree of ``clk`` reaches the
-window on its own; ``axil_clk`` takes four delay cells. SRAM clock pins are balanced with the flops.
+the slow corner, with skew within 0.6 ns. ``axil_clk`` takes three delay
+cells. The tree of ``clk`` is late without one, because its farthest sinks
+lie about 3,500 um from the clock port, and it needs a trunk of strong
+repeaters to quadrant roots to reach the window. SRAM clock pins are balanced with the flops.
 
 Floorplan
 ---------

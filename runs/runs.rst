@@ -108,3 +108,13 @@ of setup uncertainty. Overflow and DRC count wait for routing.
      -
      - 125,642
      - 6.77 mm2
+   * - 010
+     - ``802318b``
+     - clock tree
+     - -0.16 ns (after the tree)
+     - -1.66 ns
+     - +0.53 ns (ss), +0.11 ns (ff)
+     -
+     -
+     - 125,642
+     - 6.77 mm2
