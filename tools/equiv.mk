@@ -4,6 +4,7 @@ EQUIV_DIR := build/equiv
 EQUIV_THREADS ?= 6
 EQUIV_BUDGET_S ?= 600
 EQUIV_PLACED_DB ?= $(ORFS_RESULTS)/3_place.odb
+EQUIV_ROUTED_DB ?= $(ORFS_RESULTS)/5_2_route.odb
 EQUIV_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/$(name).lib)
 
@@ -15,7 +16,7 @@ EQUIV_FAULT_FROM := sky130_fd_sc_hd__a22o
 EQUIV_FAULT_TO := sky130_fd_sc_hd__o22a
 EQUIV_FAULT_PINS := A2\(.u_regs\.cfg_threshold\[
 
-.PHONY: equiv equiv-placed equiv-bad
+.PHONY: equiv equiv-placed equiv-routed equiv-bad
 
 # Prepare a job folder: the reference without scan_out, the synthesis stages, the job
 # file, and a copy of the netlist whose scan_out is a wire. The checker refuses inputs
@@ -51,15 +52,23 @@ equiv: $(SYNTH_DIR)/ofe.v
 	$(call equiv_run,synthesized)
 	@test "$$(cat $(EQUIV_DIR)/synthesized/out/status)" = 0
 
-# Placed netlist, written from the database, since placement adds repair buffers after the
+# Netlist written from a layout database, since placement adds repair buffers after the
 # scan chains are stitched
-equiv-placed: $(LAYOUT_DIR)/placed.def $(SYNTH_DIR)/ofe.v
+define equiv_layout
 	mkdir -p $(EQUIV_DIR)
-	PLACED_DB=$(EQUIV_PLACED_DB) PLACED_NETLIST=$(EQUIV_DIR)/ofe_placed.v $(PNR_RUN) tools/placed_netlist.tcl \
-	  > $(EQUIV_DIR)/placed_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/placed_netlist.log; exit 1; }
-	$(call equiv_prepare,placed,$(EQUIV_DIR)/ofe_placed.v)
-	$(call equiv_run,placed)
-	@test "$$(cat $(EQUIV_DIR)/placed/out/status)" = 0
+	PLACED_DB=$(2) PLACED_NETLIST=$(EQUIV_DIR)/ofe_$(1).v $(PNR_RUN) tools/placed_netlist.tcl \
+	  > $(EQUIV_DIR)/$(1)_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)_netlist.log; exit 1; }
+	$(call equiv_prepare,$(1),$(EQUIV_DIR)/ofe_$(1).v)
+	$(call equiv_run,$(1))
+	@test "$$(cat $(EQUIV_DIR)/$(1)/out/status)" = 0
+endef
+
+equiv-placed: $(LAYOUT_DIR)/placed.def $(SYNTH_DIR)/ofe.v
+	$(call equiv_layout,placed,$(EQUIV_PLACED_DB))
+
+# Routed netlist, the last one that CI's flow writes
+equiv-routed: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v
+	$(call equiv_layout,routed,$(EQUIV_ROUTED_DB))
 
 # Show that the check fails: one gate of the synthesized netlist is changed, and the
 # checker must find a difference (exit 1)

@@ -2,21 +2,21 @@
 
 SCAN_DIR := build/scan
 XCHECK_DIR := build/xcheck
-SCAN_DB ?= $(ORFS_RESULTS)/3_place.odb
+SCAN_DB ?= $(ORFS_RESULTS)/5_2_route.odb
 SCAN_STITCH_LOG ?= $(LAYOUT_DIR)/place_run.log
-SCAN_DEPENDS ?= $(LAYOUT_DIR)/placed.def
+SCAN_DEPENDS ?= $(ORFS_RESULTS)/5_2_route.odb
 XCHECK_NETLIST ?= $(SYNTH_DIR)/ofe.v
 SCAN_SIM = $(SIM_CMD) sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_LIBS)
 
 .PHONY: scan-sim scan-sim-bad scan-netlist xcheck xcheck-bad
 
-# Write the netlist of the placed (or routed) database, with the stitched chains
+# Write the netlist of the routed (or placed) database, with the stitched chains
 scan-netlist: $(SCAN_DEPENDS)
 	@test -f $(SCAN_DB) || { echo "scan: no database $(SCAN_DB)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
-	PLACED_DB=$(SCAN_DB) PLACED_NETLIST=$(SCAN_DIR)/ofe_placed.v $(PNR_RUN) tools/placed_netlist.tcl \
-	  > $(SCAN_DIR)/placed_netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/placed_netlist.log; exit 1; }
-	@tail -1 $(SCAN_DIR)/placed_netlist.log
+	PLACED_DB=$(SCAN_DB) PLACED_NETLIST=$(SCAN_DIR)/ofe_layout.v $(PNR_RUN) tools/placed_netlist.tcl \
+	  > $(SCAN_DIR)/layout_netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/layout_netlist.log; exit 1; }
+	@tail -1 $(SCAN_DIR)/layout_netlist.log
 
 # Shift one netlist and keep the exit status in NAME.status. The chain lengths
 # come from the stitcher's log, not from the netlist, so that a netlist whose
@@ -33,17 +33,17 @@ define scan_run
 	  echo "scan: $(1) took $$(( $$(date +%s) - start )) s, exit $$(cat $(SCAN_DIR)/$(1).status)"
 endef
 
-# Every chain of the placed netlist must shift its patterns through
+# Every chain of the routed netlist must shift its patterns through
 scan-sim: scan-netlist
-	$(call scan_run,placed,$(SCAN_DIR)/ofe_placed.v)
-	@test "$$(cat $(SCAN_DIR)/placed.status)" = 0 && tail -n 5 $(SCAN_DIR)/placed.log | grep -q '^SCAN PASS' \
-	  || { echo "scan-sim: FAILED, see $(SCAN_DIR)/placed.log"; exit 1; }
+	$(call scan_run,layout,$(SCAN_DIR)/ofe_layout.v)
+	@test "$$(cat $(SCAN_DIR)/layout.status)" = 0 && tail -n 5 $(SCAN_DIR)/layout.log | grep -q '^SCAN PASS' \
+	  || { echo "scan-sim: FAILED, see $(SCAN_DIR)/layout.log"; exit 1; }
 	@echo "scan-sim: every chain passed"
 
 # Show that the check fails on a netlist with two links swapped and on one with a link cut
 scan-sim-bad: scan-netlist
-	tclsh tests/scan/break_chain.tcl $(SCAN_DIR)/ofe_placed.v $(SCAN_DIR)/ofe_swapped.v swap
-	tclsh tests/scan/break_chain.tcl $(SCAN_DIR)/ofe_placed.v $(SCAN_DIR)/ofe_cut.v cut
+	tclsh tests/scan/break_chain.tcl $(SCAN_DIR)/ofe_layout.v $(SCAN_DIR)/ofe_swapped.v swap
+	tclsh tests/scan/break_chain.tcl $(SCAN_DIR)/ofe_layout.v $(SCAN_DIR)/ofe_cut.v cut
 	-$(call scan_run,swapped,$(SCAN_DIR)/ofe_swapped.v)
 	-$(call scan_run,cut,$(SCAN_DIR)/ofe_cut.v)
 	@for name in swapped cut; do \
