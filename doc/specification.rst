@@ -655,8 +655,16 @@ cells upwards. The twelve line-buffer SRAMs stand in two rows of six
 along the north and south core edges, turned by 90 degrees (417 um wide and
 683 um tall) and not mirrored against each other: each has its port-1 edge to
 the west and its port-0 edge to the east. Each of the five channels between
-neighbours therefore takes one read edge and one write edge, about 110
-wires, and is about 60 um wide. A 40 um strip west of the first macro serves
+neighbours therefore takes one read edge and one write edge. The plan
+counted about 110 wires for each and 60 um of width, but the placed netlist
+sends 150 to 200 nets out of each mouth (four 32-bit words, the address and
+clock pins and up to 38 north pins), so the channels are 84 um wide, which
+puts them at 70 to 80% of the mouth's vertical tracks. Soft placement
+blockages cover every channel and end strip outside the capture fences,
+because free logic placed there pulled several hundred nets through each
+mouth. The north row holds banks 0 to 5 from west to east and the south
+row banks 6 to 11 from east to west, so the banks form a ring and neighbours
+in the read rotation stand side by side. A 40 um strip west of the first macro serves
 its port-1 edge and a 40 um strip east of the last its port-0 edge, so that
 each end has room for its capture registers beside the halo. Each
 macro's port-0 control edge faces the central band, and the port-1 control
@@ -668,11 +676,15 @@ logic.
 The central band, about 560 um tall, carries the data west to east. The
 decimator, write control, scheduler, registers and solver lane 0 sit in the
 west part; the crossbar, shifter, gradient array and accumulators in the
-middle; solver lane 1 east of the middle. The flow SRAM sits unrotated at the
-east end of the band, in its south half, with a channel of about 40 um
-between its port-0 edge and the south row. The output packer is beside it.
-After global placement, and before the tree and repair, no part of the band
-or of a channel is denser than 65%.
+middle; solver lane 1 east of the middle. The flow SRAM sits unrotated in
+the south half of the band, over the south row's east column, with a channel
+of about 40 um between its port-0 edge and the row. Flush with the core's
+east edge it closed in the logic south of it, which then had one 40 um gap
+for all its nets. The output packer is beside it. The plan asks that no part
+of the band or of a channel be denser than 65% after global placement,
+before the tree and repair. With the channels kept empty, the band reaches
+about 69.5% at 52%, because the netlist has 1.43 mm2 of cells against the
+plan's 1.0 mm2 (runs 008 and 011).
 
 Inputs use the west edge within the band, the flow output the east edge
 within the band, and AXI4-Lite, interrupt, clocks, resets and scan the north

@@ -5,7 +5,7 @@ set ::ofe_halo 10.0
 set ::ofe_margin_ew 10.0
 set ::ofe_margin_north 20.0
 set ::ofe_west_strip 40.0
-set ::ofe_channel 60.0
+set ::ofe_channel 84.0
 set ::ofe_east_strip 40.0
 set ::ofe_flow_gap 40.0
 set ::ofe_row_height 2.72

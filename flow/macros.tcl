@@ -59,17 +59,21 @@ set line_width [ofe_um [[$sample getMaster] getHeight]]
 set line_height [ofe_um [[$sample getMaster] getWidth]]
 set north_orient [line_orientation $sample north]
 set south_orient [line_orientation $sample south]
+# The south row runs east to west, so that the banks form a ring and neighbours
+# in the read rotation stand side by side
 for {set column 0} {$column < 6} {incr column} {
   set x [expr {$core_left + $::ofe_west_strip + $column * ($line_width + $::ofe_channel)}]
   set x [expr {round($x / 0.005) * 0.005}]
   place_fixed [lindex $line_srams $column] $north_orient $x [expr {$core_top - $line_height}]
-  place_fixed [lindex $line_srams [expr {$column + 6}]] $south_orient $x $core_bottom
+  place_fixed [lindex $line_srams [expr {11 - $column}]] $south_orient $x $core_bottom
 }
+set east_column_x $x
 
-# Place the flow SRAM unrotated at the east end of the band, its port-0 edge facing the south row
+# Place the flow SRAM unrotated over the south row's east column, its port-0 edge
+# facing the row. Flush with the core's east edge it closed in the logic south of it.
 set flow [lindex $flow_srams 0]
 set flow_width [ofe_um [[$flow getMaster] getWidth]]
-set flow_x [expr {round(($core_right - $flow_width) / 0.005) * 0.005}]
+set flow_x $east_column_x
 set flow_y [expr {$core_bottom + $line_height + $::ofe_flow_gap}]
 place_fixed $flow R0 $flow_x $flow_y
 lassign [pin_centre $flow din0*] - port0_y

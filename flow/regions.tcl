@@ -99,3 +99,69 @@ foreach inst $srams {
   }
 }
 puts "regions: $members capture registers in $fences fences"
+
+# Keep free logic out of the strips beside the macro rows, around the fences.
+# Logic placed there pulled several hundred nets through each channel mouth.
+proc fence_boxes {} {
+  set boxes {}
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc block_around_fences {x1 y1 x2 y2 fences} {
+  set edges [list $x1 $x2]
+  foreach fence $fences {
+    lassign $fence fx1 fy1 fx2 fy2
+    if {$fx2 <= $x1 || $fx1 >= $x2 || $fy2 <= $y1 || $fy1 >= $y2} continue
+    lappend edges [expr {max($fx1, $x1)}] [expr {min($fx2, $x2)}]
+  }
+  set edges [lsort -integer -unique $edges]
+  set count 0
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans {}
+    foreach fence $fences {
+      lassign $fence fx1 fy1 fx2 fy2
+      if {$fx1 >= $right || $fx2 <= $left || $fy2 <= $y1 || $fy1 >= $y2} continue
+      lappend spans [list [expr {max($fy1, $y1)}] [expr {min($fy2, $y2)}]]
+    }
+    set bottom $y1
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {$low > $bottom} {
+        [odb::dbBlockage_create [ord::get_db_block] $left $bottom $right $low] setSoft
+        incr count
+      }
+      set bottom [expr {max($bottom, $high)}]
+    }
+    if {$bottom < $y2} {
+      [odb::dbBlockage_create [ord::get_db_block] $left $bottom $right $y2] setSoft
+      incr count
+    }
+  }
+  return $count
+}
+
+set fences [fence_boxes]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set blockages 0
+foreach row {north south} {
+  set macros {}
+  foreach inst [ofe_srams sky130_sram_2kbyte_1rw1r_32x512_8] {
+    set box [$inst getBBox]
+    if {($row eq "north") == ([$box yMin] > $middle)} { lappend macros [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
+  }
+  set macros [lsort -integer -index 0 $macros]
+  lassign [lindex $macros 0] first_left - y1 y2
+  incr blockages [block_around_fences [$core xMin] $y1 $first_left $y2 $fences]
+  foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+    incr blockages [block_around_fences [lindex $left 1] $y1 [lindex $right 0] $y2 $fences]
+  }
+  set last_right [lindex $macros end 1]
+  set strip_right [expr {$last_right + [ofe_dbu [expr {$::ofe_halo + $::ofe_east_strip}]]}]
+  incr blockages [block_around_fences $last_right $y1 $strip_right $y2 $fences]
+}
+puts "regions: $blockages soft blockages beside the macro rows"
