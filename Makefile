@@ -10,12 +10,12 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
 
-.PHONY: help cases check-model bench early ci
+.PHONY: help cases check-model bench early signoff ci
 
 help:
 	@echo "make cases          regenerate the bench cases from the model"
 	@echo "make check-model    run the model's self-checks"
-	@echo "make bench          sign-off checks lock, design, bench and mutants"
+	@echo "make bench          sign-off checks lock, design, bench, mutants and coverage"
 	@echo "make sim            every bench run in four states, with assertions"
 	@echo "make xcheck         no control output unknown after reset, RTL and netlist"
 	@echo "make synth          synthesis into build/synth"
@@ -24,6 +24,8 @@ help:
 	@echo "make scan-sim       shift every scan chain of the placed netlist"
 	@echo "make equiv          equivalence of the synthesized netlist with the RTL"
 	@echo "make equiv-placed   equivalence of the placed netlist with the RTL"
+	@echo "make gds            clock trees, routing, ECO and the GDS of revision A"
+	@echo "make signoff        the whole sign-off run and the project's own checks on the GDS"
 	@echo "make ci             everything that CI runs"
 
 # Reference model
@@ -35,11 +37,22 @@ check-model:
 
 # Sign-off groups that need only the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # Constraints and taps on the placed design
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/placed.def
+
+# Whole sign-off of the routed design, then the checks that the command does not make.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_OWN := check-floorplan measure-placement clock-report scan-sim xcheck check-route check-routed-slack
+signoff: gds
+	@failed=0; \
+	  $(SIGNOFF) run $(CONFIG) || failed=1; \
+	  for target in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
+	  done; \
+	  exit $$failed
 
 # Every check that CI runs
 ci:

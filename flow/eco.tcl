@@ -41,14 +41,26 @@ proc report_slack {label} {
   list $setup $hold
 }
 
-extract_corners $results
+# Extraction refuses a layout with shorts, and the ECO then has no parasitics
+# to repair against, so the routed database is kept as it is
+if {[catch {extract_corners $results} message]} {
+  file copy -force $::env(STAGE_DB) $::env(ECO_OUT)
+  puts "eco: no extraction of the routed database ($message), database kept unchanged"
+  exit
+}
 lassign [report_slack "routed"] setup hold
 
-# Leave a database that meets timing as it is
+# Leave a database that meets timing as it is. Copy the file rather than write
+# it again, since extraction has dropped the router's patches from this session.
 if {$setup >= 0 && $hold >= 0} {
-  write_db $::env(ECO_OUT)
+  file copy -force $::env(STAGE_DB) $::env(ECO_OUT)
   puts "eco: routed timing met, database kept unchanged"
-  return
+  exit
+}
+
+# Note where every cell stands, to find the ones that repair adds, moves or resizes
+foreach inst [[ord::get_db_block] getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair on extracted parasitics, then route the touched nets again
@@ -57,6 +69,23 @@ global_route -start_incremental
 repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
+
+# Take the wires off every net whose pins were added, moved or resized, so
+# that the router lays them again
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $results/eco_drc.rpt -droute_end_iter 30 -verbose 0
 
@@ -67,7 +96,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
 }
 puts "eco: [check_antennas] nets break antenna rules after the repair"
 
-extract_corners $results
-report_slack "after the ECO"
 write_db $::env(ECO_OUT)
 puts "eco: wrote $::env(ECO_OUT)"
+extract_corners $results
+report_slack "after the ECO"

@@ -1,4 +1,4 @@
-include = "signoff/ofe.limits.toml"
+include = ["signoff/ofe.limits.toml", "signoff/ofe.sources.toml"]
 name = "ofe-$variant"
 design = "design.json"
 patience = 3
