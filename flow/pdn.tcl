@@ -45,29 +45,36 @@ define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
 
-# Place met5 straps over each macro row exactly on its SRAMs' turned met4 supply stripes
+# Place met5 straps over each macro row exactly on its SRAMs' turned met4 supply
+# stripes. The stripes come in pairs 1.66 um apart, and each pair is drawn as one
+# strap set: drawn one strap at a time, the second net of a pair was dropped.
 set line_srams [ofe_srams sky130_sram_2kbyte_1rw1r_32x512_8]
 set row_stripes {}
 foreach inst [list [lindex $line_srams 0] [lindex $line_srams 6]] {
-  foreach stripe [supply_stripes $inst] {
-    lassign $stripe net bottom top
-    lappend row_stripes $stripe
-    add_pdn_stripe -grid core -layer met5 -nets $net -width [expr {$top - $bottom}] \
-      -offset [expr {($bottom + $top) / 2 - $core_bottom}] -pitch [expr {$core_top - $core_bottom}] \
-      -number_of_straps 1 -extend_to_boundary
+  set stripes [lsort -real -index 1 [supply_stripes $inst]]
+  lappend row_stripes {*}$stripes
+  foreach {first second} $stripes {
+    lassign $first first_net first_bottom first_top
+    lassign $second second_net second_bottom second_top
+    add_pdn_stripe -grid core -layer met5 -width [expr {$first_top - $first_bottom}] \
+      -spacing [expr {$second_bottom - $first_top}] \
+      -offset [expr {($first_bottom + $first_top) / 2 - $core_bottom}] -pitch [expr {$core_top - $core_bottom}] \
+      -starts_with [expr {$first_net eq "VSS" ? "GROUND" : "POWER"}] -number_of_straps 1 -extend_to_boundary
   }
 }
 foreach stripe $row_stripes {
   puts "pdn: met5 strap for [lindex $stripe 0] at y [lindex $stripe 1] to [lindex $stripe 2] um"
 }
 
-# Fill the band between the rows with a regular met5 pattern
+# Fill the band between the rows with a regular met5 pattern. The straps are
+# 4 um wide, because the chip feeds them only at the west and east edges: at
+# 1.6 um the middle of the band dropped 3.4% on VDD.
 set line_height [ofe_um [[[lindex $line_srams 0] getMaster] getWidth]]
 set band_bottom [expr {$core_bottom + $line_height + 10.0}]
 set band_top [expr {$core_top - $line_height - 10.0}]
 set band_pitch 27.2
 set band_straps [expr {int(($band_top - $band_bottom) / $band_pitch)}]
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch $band_pitch \
+add_pdn_stripe -grid core -layer met5 -width 4.0 -pitch $band_pitch \
   -offset [expr {$band_bottom - $core_bottom}] -number_of_straps $band_straps -extend_to_boundary
 puts "pdn: $band_straps met5 strap pairs over the band"
 
