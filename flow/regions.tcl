@@ -64,7 +64,10 @@ foreach inst $srams {
     }
 
     # Cut the edge into groups of pins, each with a fence as long as its pins
-    set placed 0
+    set grid_origin [expr {$vertical ? [$core yMin] : [$core xMin]}]
+    set grid_pitch [expr {$vertical ? $row_height : $site_width}]
+    set edge_limits [expr {$vertical ? [list [$core yMin] [$core yMax]] : [list [$core xMin] [$core xMax]]}]
+    set spans {}
     for {set first 0} {$first < [llength $pins]} {incr first $::ofe_fence_bits} {
       set along {}
       set flops {}
@@ -75,17 +78,30 @@ foreach inst $srams {
       }
       set flops [lsort -unique $flops]
       if {![llength $flops]} continue
-      if {$vertical} {
-        set y1 [snap [expr {max([$core yMin], [tcl::mathfunc::min {*}$along] - $fence_margin)}] [$core yMin] $row_height]
-        set y2 [snap [expr {min([$core yMax], [tcl::mathfunc::max {*}$along] + $fence_margin)}] [$core yMin] $row_height]
-        set box [list $low $y1 $high $y2]
-      } else {
-        set x1 [snap [expr {max([$core xMin], [tcl::mathfunc::min {*}$along] - $fence_margin)}] [$core xMin] $site_width]
-        set x2 [snap [expr {min([$core xMax], [tcl::mathfunc::max {*}$along] + $fence_margin)}] [$core xMin] $site_width]
-        set box [list $x1 $low $x2 $high]
-      }
+      set start [expr {max([lindex $edge_limits 0], [tcl::mathfunc::min {*}$along] - $fence_margin)}]
+      set end [expr {min([lindex $edge_limits 1], [tcl::mathfunc::max {*}$along] + $fence_margin)}]
+      lappend spans [list $start $end [expr {$first / $::ofe_fence_bits}] $flops]
+    }
 
-      set name "capture_${macro_index}_${port}_[expr {$first / $::ofe_fence_bits}]"
+    # Split neighbouring fences midway where their margins meet, since a flop
+    # in the overlap of two exclusive fences is illegal in both
+    set spans [lsort -integer -index 0 $spans]
+    for {set index 1} {$index < [llength $spans]} {incr index} {
+      set before [lindex $spans [expr {$index - 1}] 1]
+      set start [lindex $spans $index 0]
+      if {$before <= $start} continue
+      set middle_point [snap [expr {($before + $start) / 2}] $grid_origin $grid_pitch]
+      lset spans [expr {$index - 1}] 1 $middle_point
+      lset spans $index 0 $middle_point
+    }
+
+    set placed 0
+    foreach span $spans {
+      lassign $span start end group_index flops
+      set start [snap $start $grid_origin $grid_pitch]
+      set end [snap $end $grid_origin $grid_pitch]
+      set box [expr {$vertical ? [list $low $start $high $end] : [list $start $low $end $high]}]
+      set name "capture_${macro_index}_${port}_${group_index}"
       set region [odb::dbRegion_create $block $name]
       $region setRegionType EXCLUSIVE
       odb::dbBox_create $region {*}$box
