@@ -87,9 +87,20 @@ Their effects are in the specification.
 Power
 -----
 
-The supplies are ``vccd1`` and ``vssd1``. The block's grid ends in
-horizontal met5 straps that run across the whole die. Feed them from the
-chip's grid at the west and east edges, where the block's IR drop is
-computed from. Static IR drop inside the block is at most 3% of the supply on
-each rail at the slow corner, with 8 mW for each SRAM. The chip's own drop
-up to those feed points adds to it.
+The supplies are ``VDD`` and ``VSS``, which also join the SRAMs' ``vccd1``
+and ``vssd1`` pins. The block's grid ends in horizontal met5 straps, 1.6 um
+wide at a 27.2 um pitch over the band, and straps over each macro row laid
+exactly on the SRAMs' turned supply stripes. Every strap runs from the west
+to the east die edge, and the LEF pins of ``VDD`` and ``VSS`` are those
+straps.
+
+Feed the straps from the chip's grid at both ends, on the west and the east
+edge. The block's inputs and flow output leave on those edges too, but only
+on met2 and met3 inside the band, so the met5 ends are free, and feeding at
+both ends halves the longest path along a strap compared with one end.
+Sign-off computes static IR drop from exactly those points
+(``signoff/ofe.sources.toml``, written by ``make power-sources`` from the
+final grid: 58 strap ends for ``VDD`` and 50 for ``VSS``). Inside the block
+the drop must stay within 3% of the supply on each rail at the slow corner,
+with 8 mW for each SRAM, and the chip's own drop up to the feed points adds
+to it.

@@ -23,6 +23,13 @@ set die [[ord::get_db_block] getDieArea]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
 set resolution [expr {[lindex $area 2] / 1400.0}]
+
+# Draw a routed DEF once, with its signal wires, and stop
+if {[info exists ::env(PICTURE_NAME)]} {
+  save_image -area $area -resolution $resolution $out_dir/$::env(PICTURE_NAME).png
+  puts "pictures: wrote $out_dir/$::env(PICTURE_NAME).png"
+  exit
+}
 save_image -area $area -resolution $resolution $out_dir/placed.png
 puts "pictures: wrote $out_dir/placed.png"
 
