@@ -81,7 +81,7 @@ bad input.
      - No control output unknown after reset, RTL and synthesized netlist
      - ``xcheck-bad``: one control register without its reset
    * - ``scan-sim``
-     - Patterns through all 16 chains of the placed netlist in shift mode,
+     - Patterns through all 16 chains of the routed netlist in shift mode,
        each at its stitched length
      - ``scan-sim-bad``: two links swapped, one link cut
    * - ``check-floorplan``
@@ -94,17 +94,36 @@ bad input.
    * - ``check-placed-slack``
      - Setup and hold at placement
      -
-   * - ``equiv``, ``equiv-placed``
-     - Synthesized and placed netlists equal to the RTL in functional mode
+   * - ``equiv``, ``equiv-placed``, ``equiv-routed``
+     - Synthesized, placed and routed netlists equal to the RTL in functional
+       mode
      - ``equiv-bad``: one gate changed
    * - ``clock-report``
-     - Insertion delay, skew and sink slew per clock and corner
+     - Insertion delay, skew and sink slew per clock and corner, flops and
+       SRAM clock pins
      - ``clock-report-bad``: a skew limit the design misses
+   * - ``check-grt``
+     - No overflow left by global route
+     -
+   * - ``check-route``, ``check-routed-slack``
+     - No router violation or antenna violation left in the detailed route,
+       and no negative setup or hold slack at the slow and fast corners with
+       extracted parasitics
+     -
+
+``check-grt``, ``check-route`` and ``check-routed-slack`` read figures that the
+router and the timer print, and fail when a figure is missing. Only the
+first of them was seen to fail, on the real design, and none has a target
+of its own for a bad input.
 
 Coverage and mutants
 --------------------
 
-At commit ``15f6094`` the runs reach 99.7% of the RTL's lines and 99.0% of
+The RTL is frozen at the content of commit ``b452434``. From the commit that
+declares the freeze, CI runs the sign-off coverage check with the bench, and
+a later RTL change needs a reason from a report, a review row or a failing
+test. The coverage check excludes nothing. At commit ``15f6094`` the runs
+reach 99.7% of the RTL's lines and 99.0% of
 its branches, and catch 28 of 30 mutants over all modules and 19 of 20 in
 control logic. Three survive:
 

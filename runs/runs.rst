@@ -118,3 +118,33 @@ of setup uncertainty. Overflow and DRC count wait for routing.
      -
      - 125,642
      - 6.77 mm2
+   * - 011
+     - ``5f64c7a``
+     - global route, overflow left
+     - -0.46 ns (after the tree)
+     - -18.98 ns
+     - +0.50 ns (ss), +0.09 ns (ff)
+     - 6,821
+     -
+     - 125,642
+     - 6.77 mm2
+   * - 012
+     - ``5f64c7a``
+     - global route, rejected
+     - -0.41 ns (placement)
+     -
+     -
+     - 73,075
+     -
+     - 125,642
+     - 6.77 mm2
+   * - 014
+     - ``5f64c7a``
+     - global route and clock tree, rejected
+     - -0.33 ns (placement)
+     -
+     -
+     - 37,806 and 16,233
+     -
+     - 125,642
+     - 6.77 mm2
