@@ -42,9 +42,11 @@ proc report_slack {label} {
 }
 
 # Extraction refuses a layout with shorts, and the ECO then has no parasitics
-# to repair against, so the routed database is kept as it is
+# to repair against, so the routed database is kept as it is. The copy gets
+# the current time, because it keeps its source's, which make reads as stale.
 if {[catch {extract_corners $results} message]} {
   file copy -force $::env(STAGE_DB) $::env(ECO_OUT)
+  file mtime $::env(ECO_OUT) [clock seconds]
   puts "eco: no extraction of the routed database ($message), database kept unchanged"
   exit
 }
@@ -54,6 +56,7 @@ lassign [report_slack "routed"] setup hold
 # it again, since extraction has dropped the router's patches from this session.
 if {$setup >= 0 && $hold >= 0} {
   file copy -force $::env(STAGE_DB) $::env(ECO_OUT)
+  file mtime $::env(ECO_OUT) [clock seconds]
   puts "eco: routed timing met, database kept unchanged"
   exit
 }
