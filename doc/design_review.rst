@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in
 it, against the requirements alone. Each row gives the failing case that was
 shown, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows R12 to R14 come from a second review of the plan.
-Row R15 comes from the first global route. The status column says what has
+Row R15 comes from the first global route and the first detailed route. The status column says what has
 run so far and what it showed.
 
 .. list-table::
@@ -98,7 +98,8 @@ run so far and what it showed.
        edge, about 110 wires, at about 60 um.
      - Global route with no overflow in A and B, congestion map in the run
        record.
-     - open until global routing
+     - open: the mouths no longer overflow at 84 um (run 011); the band does
+       (R15)
    * - R9
      - high
      - With channels carrying wires only, 1.0 mm2 of cells in 1.25 mm2 of
@@ -156,16 +157,25 @@ run so far and what it showed.
      - The structure of the synthesized netlist (no flop with an
        asynchronous set or reset); the crossings check of the sign-off
        command.
-     - no flop with an asynchronous set or reset (floorplan check); crossings check open
+     - passes (no flop with an asynchronous set or reset; crossings check of run 015)
    * - R15
      - high
      - At 52%, global route overflows: placement fills the channels with free
        cells, so 330 to 490 nets leave each 60 um mouth against about 180
        tracks, and with the channels emptied about 2,200 nets still cross the
        middle of the band east to west, more than its horizontal tracks.
-     - None yet. Emptying the channels and widening them to 84 um halves the
-       overflow but puts the band over its 65% density limit; closing needs
-       about 10% more band height or 200 to 300 fewer east-west nets.
-     - Global route with no overflow, with the congestion figures in the run
-       record.
-     - open (runs 007 and 008)
+     - Partial. The channels are emptied by soft blockages and widened to 84
+       um, the banks form a ring and the flow SRAM stands over the south
+       row's east column, which takes the overflow from 27,624 to between
+       6,821 and 10,358 and clears the mouths, but puts the band at 69% (run 011). Units
+       held in data-flow order, lane 0 in the west and channels at 35% were
+       all worse (runs 012 and 014). What is left needs fewer east-west nets
+       in the pool's region: for example one 45-bit write bus from the
+       decimator instead of about 210 bits broadcast to every bank, and
+       read-backs taken from the port-0 capture registers instead of a
+       second set of twelve, about 300 nets at the band's west half. That
+       change to the architecture needs its own review.
+     - Global route with no overflow and a clean detailed route, with the
+       congestion figures in the run record.
+     - open (runs 011 to 015: 10,358 tracks of overflow, 36,561 router
+       violations in the band's west half)

@@ -618,17 +618,22 @@ Clock trees
 In shift mode the tester drives both clock ports with the 25 MHz shift clock.
 Each tree gets a delay section at its root where the tree alone falls short,
 so that every flop and SRAM clock pin sees 3.5 to 4.0 ns of insertion delay at
-the slow corner, with skew within 0.6 ns. ``axil_clk`` takes three delay
-cells. The tree of ``clk`` is late without one, because its farthest sinks
-lie about 3,500 um from the clock port, and it needs a trunk of strong
-repeaters to quadrant roots to reach the window. SRAM clock pins are balanced with the flops.
+the slow corner, with skew within 0.6 ns. ``axil_clk`` takes three
+delay cells. The tree of ``clk`` is late without one (4.03 to 4.31 ns with
+placement parasitics in run 015). Its floor is set by the pool's clock gate,
+whose 2,229 flops, the capture registers among them, lie over the whole
+die, and a trunk to region roots gained only 0.07 ns (run 014). The tree builder holds the
+clock slew at the flops to 0.18 ns at the slow corner, so that the typical
+corner stays near its 0.15 ns limit once the wires are routed. SRAM clock
+pins are hung on copies of the nearest leaf driver, so that they see the
+flops' stage count.
 
 Floorplan
 ---------
 
 Utilization is the standard-cell area of the scan-inserted netlist over the
 placeable core area, which is the core less the macros grown by their 10 um
-halos. The core is 3 by 2 and sized for 52%. The figures below are those of run 009:
+halos. The core is 3 by 2 and sized for 52%. The figures below hold for runs 009 to 015, which share one netlist:
 
 .. list-table::
    :header-rows: 1
