@@ -2,8 +2,10 @@ Runs
 ====
 
 Every run of the flow that decided something, newest last. Slack is at
-ss_100C_1v60 with placement parasitics, ideal clocks, 5% derates and 0.3 ns
-of setup uncertainty. Overflow and DRC count wait for routing.
+ss_100C_1v60 with 5% derates and 0.3 ns of setup uncertainty, with
+placement parasitics and ideal clocks unless the row says otherwise. Overflow
+is that of global route, and the DRC column counts the router's violations.
+Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +140,16 @@ of setup uncertainty. Overflow and DRC count wait for routing.
      -
      - 125,642
      - 6.77 mm2
+   * - 013
+     - ``a0fc286``
+     - GDS and sign-off run, dirty
+     - -1.78 ns (sign-off, extracted)
+     - -15.18 ns
+     - met (sign-off)
+     - 6,821
+     - 44,421
+     - 125,642
+     - 6.77 mm2
    * - 014
      - ``5f64c7a``
      - global route and clock tree, rejected
@@ -146,5 +158,15 @@ of setup uncertainty. Overflow and DRC count wait for routing.
      -
      - 37,806 and 16,233
      -
+     - 125,642
+     - 6.77 mm2
+   * - 015
+     - ``c118088``
+     - GDS and sign-off run, dirty
+     - -0.90 ns (sign-off, extracted)
+     - -3.78 ns
+     - met (sign-off)
+     - 10,358
+     - 36,561
      - 125,642
      - 6.77 mm2
