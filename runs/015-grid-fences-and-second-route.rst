@@ -90,7 +90,14 @@ drop, with the supplies fed at the 58 met5 strap ends of each rail, is 2.59%
 (41.4 mV) on VDD and 2.64% (42.3 mV) on VSS at ss, an estimate because the
 SRAM views are typical only. Hold is met in both modes at every corner.
 
-@@DRC@@
+The KLayout deck of the drc check ran the whole front end, li and mcon
+rules in 60 minutes, in flat mode on the 330 MB GDS, and found 50 mcon
+spacing markers (``ct.2``), the router's 50 cut spacing violations. It was
+still in the met1 rules after 90 minutes and was stopped, so the run has
+no drc result and no verdict, and the checks after drc (levels, goals,
+faults, record) did not run in it. In a run of their own, with bench and
+placement, goals pass (364,959 cycles, 6.77 mm2 die) and levels and faults
+have nothing to judge. Run 013's deck had not finished either.
 
 .. list-table::
    :header-rows: 1
