@@ -90,14 +90,26 @@ drop, with the supplies fed at the 58 met5 strap ends of each rail, is 2.59%
 (41.4 mV) on VDD and 2.64% (42.3 mV) on VSS at ss, an estimate because the
 SRAM views are typical only. Hold is met in both modes at every corner.
 
-The KLayout deck of the drc check ran the whole front end, li and mcon
-rules in 60 minutes, in flat mode on the 330 MB GDS, and found 50 mcon
-spacing markers (``ct.2``), the router's 50 cut spacing violations. It was
-still in the met1 rules after 90 minutes and was stopped, so the run has
-no drc result and no verdict, and the checks after drc (levels, goals,
-faults, record) did not run in it. In a run of their own, with bench and
-placement, goals pass (364,959 cycles, 6.77 mm2 die) and levels and faults
-have nothing to judge. Run 013's deck had not finished either.
+The run took 2 hours 13 minutes and at most 18 GB, and ended::
+
+   FAIL  drc          3 of 15 items passed, 7950 s
+           fail rule/ct.2: 50 of 'ct.2 : min. mcon spacing : 0.19um' ...
+           fail rule/m1.2: 4026 of 'm1.2 : min. m1 spacing : 0.14um' ...
+           fail rule/m2.2: 2787 of 'm2.2 : min. m2 spacing : 0.14um' ...
+           fail rule/m3.2: 4583 of 'm3.2 : min. m3 spacing : 0.3um' ...
+           fail rule/m4.2: 555 of 'm4.2 : min. m4 spacing : 0.3um' ...
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL ofe-a (not signed off): 23 passed; failed: routing, antenna,
+   drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+The KLayout deck spent an hour, in flat mode on the 330 MB GDS. The front
+end and li are clean, and the 12 failing rule items are metal spacing, hole
+area, width and via spacing, the kinds of violation that the router left;
+the markers were not matched to the router's one by one.
+``--record`` wrote ``runs/signoff.csv``. The goals pass (364,959 cycles, a
+6.77 mm2 die), and the run gives 488 mW of power and a hold slack of
++0.109 ns.
 
 .. list-table::
    :header-rows: 1
