@@ -40,3 +40,9 @@ foreach inst [$spoil_block getInsts] {
 # Add a flop with an asynchronous reset
 set spoil_master [[ord::get_db] findMaster sky130_fd_sc_hd__dfrtp_1]
 odb::dbInst_create $spoil_block $spoil_master spoiled_async_flop
+
+# Add 2,500 large buffers, about 3 points of utilization
+set spoil_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+for {set index 0} {$index < 2500} {incr index} {
+  odb::dbInst_create $spoil_block $spoil_master spoil_buffer_$index
+}
