@@ -112,9 +112,9 @@ bad input.
      -
 
 ``check-grt``, ``check-route`` and ``check-routed-slack`` read figures that the
-router and the timer print, and fail when a figure is missing. Only the
-first of them was seen to fail, on the real design, and none has a target
-of its own for a bad input.
+router and the timer print, and fail when a figure is missing. All three
+were seen to fail on the design itself (runs 013 and 015), and none has a
+target of its own for a bad input.
 
 Coverage and mutants
 --------------------
