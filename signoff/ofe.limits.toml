@@ -82,3 +82,8 @@ max = 400000
 [[goal]]
 figure = "macro_area_um2"
 min = 3605000
+
+# outline at 52% utilization of the frozen netlist, 3:2 (3183.88 x 2125.32 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6770000
