@@ -1,6 +1,7 @@
 # Placement density and SRAM read distances
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] geometry.tcl]
 
 set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/flow/results/sky130hd/ofe/base/3_3_place_gp.odb"}]
 read_db $database
@@ -10,14 +11,6 @@ set density_limit 65.0
 set distance_limit 150.0
 set misses 0
 
-# Overlap of two boxes {x1 y1 x2 y2}, in um2
-proc overlap {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  set dx [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
-  set dy [expr {min($ay2, $by2) - max($ay1, $by1)}]
-  expr {$dx > 0 && $dy > 0 ? $dx * $dy : 0.0}
-}
 proc box_um {box} {
   global micron
   list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]

@@ -19,6 +19,8 @@ steps=(
   "check-floorplan floorplan"
   "check-floorplan-bad floorplan_bad_input"
   "measure-placement placement_density"
+  "cut-budget cut_budget"
+  "cut-budget-bad cut_budget_bad_input"
   "equiv equivalence"
   "cts clock_tree"
   "clock-report clock_insertion"
