@@ -52,7 +52,9 @@ proc driver_location {net} {
 # Drive each SRAM clock pin from its own copy of the nearest leaf driver, so
 # that the macros see the flops' stage count. Hung on the leaf net itself, a
 # far pin's wire made that leaf's flops the latest of the tree. A copy more
-# than 250 um from its pin goes midway, to keep the slew at the pin down.
+# than 250 um from its pin goes to 100 um from the pin, since the long wire is
+# better driven by the level above: placed midway, the corner banks' clk1 pins,
+# 630 um from their leaves, saw 0.176 ns of slew at the typical corner.
 set hung 0
 foreach entry $::ofe_sram_clock_pins {
   lassign $entry iterm root_name
@@ -82,7 +84,8 @@ foreach entry $::ofe_sram_clock_pins {
   set copy [odb::dbInst_create $block $master $name]
   lassign [driver_location $best] driver_x driver_y
   if {[ofe_um $best_distance] > 250} {
-    $copy setLocation [expr {round(($driver_x + $pin_x) / 2)}] [expr {round(($driver_y + $pin_y) / 2)}]
+    set share [expr {100.0 / [ofe_um $best_distance]}]
+    $copy setLocation [expr {round($pin_x + ($driver_x - $pin_x) * $share)}] [expr {round($pin_y + ($driver_y - $pin_y) * $share)}]
   } else {
     $copy setLocation {*}[$driver getLocation]
   }
