@@ -6,6 +6,7 @@ CONFIG := signoff/ofe.toml
 PYTHON ?= python3
 
 include flow/Makefile.inc
+include flow/handoff.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
@@ -27,6 +28,9 @@ help:
 	@echo "make route          clock trees, global and detailed route"
 	@echo "make gds            clock trees, routing, ECO and the GDS of revision A"
 	@echo "make signoff        the whole sign-off run and the project's own checks on the GDS"
+	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout in build/handoff/VARIANT"
+	@echo "make check-handoff  each hand-off view against the final DEF and the functional constraints"
+	@echo "make check-handoff-bad  the hand-off check on a copy of each view spoiled once, which must fail"
 	@echo "make ci             everything that CI runs"
 
 # Reference model

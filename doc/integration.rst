@@ -3,37 +3,115 @@ Integration notes
 
 ``ofe`` is a flat hard block with its own power grid up to met5. You place
 it as a macro and connect its pins at the edges that the floorplan gives.
-Revisions A and B have the same ports, netlist and chain order. B's east
-edge lies 3% of A's width further west, and its east pins keep their order
-and their north-south positions.
+Revisions A and B have the same ports and chain order, and B is built from
+A's frozen netlist. B's east edge lies 3% of A's width further west, and its
+east pins keep their order and their north-south positions.
 
 Views
 -----
 
-Each revision is handed over as the views below. None exists yet, because
-revision A is not routed; the list fixes their names.
+Each revision is handed over as the views below. ``make handoff`` writes
+them from the final database that ``make gds`` leaves, into
+``build/handoff/a`` for revision A. Revision B uses the same target with
+``VARIANT=b`` and its own layout folder. ``make check-handoff`` compares
+every view with the final DEF and the functional constraints.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Contents
    * - Layout
      - ``ofe.gds``
+     - Top cell ``ofe`` with the SRAM layouts merged and each pin shape also
+       on the drawing purpose of its layer, so that your wires meet metal
    * - Abstract
      - ``ofe.lef``
-   * - Timing models, slow and fast corners
-     - ``ofe_ss_100C_1v60.lib``, ``ofe_ff_n40C_1v95.lib``
+     - Signal pins, ``VDD`` and ``VSS`` pins on the met5 straps, met1 to met4
+       blocked over the whole block, met5 blocked only under the straps
+   * - Timing models
+     - ``ofe_ss_100C_1v60.lib``, ``ofe_tt_025C_1v80.lib``,
+       ``ofe_ff_n40C_1v95.lib``
+     - Functional mode, with clock tree delays, setup and hold at the inputs
+       and clock-to-output delays
    * - Netlist
      - ``ofe.v``
+     - Flat netlist of the routed block without filler and tap cells and
+       without supply pins
    * - Parasitics
-     - ``ofe_ss_100C_1v60.spef``, ``ofe_ff_n40C_1v95.spef``
+     - ``ofe_ss_100C_1v60.spef``, ``ofe_tt_025C_1v80.spef``,
+       ``ofe_ff_n40C_1v95.spef``
+     - Extracted with the kit's rules for each corner
    * - Constraints
      - ``ofe_func.sdc``, ``ofe_shift.sdc``
+     - The block's own constraints, with each port budget tied to the
+       register nearest the mean clock arrival at the slow corner
 
-Each timing view is to be written in a session with one corner loaded, from
-a constraint file without the port driving cells, so that the fast view
-carries fast clock-to-output delays.
+Each timing model is written in a session that has only its own corner
+loaded, from that corner's parasitics. With several corners loaded, the fast
+model would carry the slow clock-to-output delays and hide hold misses at
+the chip level. The models are written without the driving cells of the
+block's constraints, so the delay of your own driver and wire counts once.
+The SRAMs have typical views only, which every corner uses with a 10%
+derate, so the model arcs that pass through an SRAM are estimates.
+
+The layout of revision A is not signed off. The router left violations in
+the west half of the band, and the extraction counts 14,595 connection
+faults, such as nets whose metal touches another net. The parasitics and
+models of revision A are extracted from that layout as drawn.
+
+Pins
+----
+
+Every signal pin sits on a die edge. The figures are pin centres in the
+block's coordinates, with the die from (0, 0) to (3183.88, 2125.32) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer and size
+     - Position (um)
+   * - ``s_cur_*``, 68 pins
+     - west
+     - met3, 0.8 x 0.3 um
+     - y 789.14 to 1062.50
+   * - ``s_prv_*``, 68 pins
+     - west
+     - met3, 0.8 x 0.3 um
+     - y 1067.26 to 1340.62
+   * - ``m_flow_*``, 72 pins
+     - east
+     - met3, 0.8 x 0.3 um
+     - y 1161.78 to 1405.22
+   * - ``s_axil_wdata``, ``s_axil_wstrb``, ``s_axil_wvalid``, ``s_axil_wready``
+     - north
+     - met2, 0.14 x 0.49 um
+     - x 491.51 to 525.55
+   * - ``irq``, ``s_axil_araddr``, ``s_axil_aw*``, ``s_axil_ar*``, ``s_axil_b*``
+     - north
+     - met2, 0.14 x 0.49 um
+     - x 997.97 to 1020.05
+   * - ``rst_n``, ``test_mode``, ``clk``, ``axil_clk``, ``scan_en``,
+       ``axil_rst_n``
+     - north
+     - met2, 0.14 x 0.49 um
+     - x 1507.65 to 1512.25, in this order
+   * - ``s_axil_rdata``, ``s_axil_rresp``, ``s_axil_rvalid``, ``s_axil_rready``
+     - north
+     - met2, 0.14 x 0.49 um
+     - x 1994.33 to 2026.53
+   * - ``scan_in``, ``scan_out``
+     - north
+     - met2, 0.14 x 0.49 um
+     - x 2496.65 to 2525.17
+
+Buses run in bit order from low to high, south to north on the west and
+east edges and west to east on the north edge. The south edge has no pins.
+The north pins stand over the channels between the SRAMs, so that their
+wires do not cross a macro. The abstract holds the exact shapes.
 
 Clocks
 ------
@@ -41,15 +119,55 @@ Clocks
 Drive ``clk`` at 100 MHz and ``axil_clk`` at 50 MHz from the same source,
 with rising edges aligned. The block times paths between them as
 synchronous and has no synchronizer between them, so a phase error between
-the two clocks eats into those paths. Each tree inside the block is built
-to give 3.5 to 4.0 ns of insertion delay at the slow corner to every flop and
-SRAM clock pin, with at most 0.6 ns of skew, to match the trees of the
-neighbouring blocks; the README gives the figures measured so far. Port
-budgets count from the mean clock arrival at the block's registers.
+the two clocks eats into those paths.
 
-In the scan shift mode, drive both clock ports with the 25 MHz shift clock,
-hold ``test_mode`` and ``scan_en`` at 1, and shift through ``scan_in`` and
-``scan_out``.
+The port budgets count from the mean clock arrival at the block's
+registers. Build the trees of the neighbouring blocks so that their
+registers see the clock when the block's registers do, which is the mean
+insertion delay below after the clock edge at the block's pin. The
+specification asks for 3.5 to 4.0 ns at the slow corner with at most
+0.6 ns of skew.
+
+.. list-table:: Insertion delay of revision A, routed and extracted, from an ideal edge at the clock pin (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min
+     - ``clk`` mean
+     - ``clk`` max
+     - ``axil_clk`` min
+     - ``axil_clk`` mean
+     - ``axil_clk`` max
+   * - ss_100C_1v60
+     - 3.891
+     - 4.082
+     - 4.588
+     - 3.696
+     - 3.711
+     - 3.923
+   * - tt_025C_1v80
+     - 2.108
+     - 2.234
+     - 2.528
+     - 2.039
+     - 2.047
+     - 2.172
+   * - ff_n40C_1v95
+     - 1.403
+     - 1.496
+     - 1.669
+     - 1.364
+     - 1.370
+     - 1.440
+
+Each figure is the midway point between early and late arrival over every
+flop and SRAM clock pin (26,175 for ``clk`` and 97 for ``axil_clk``).
+Revision A's ``clk`` tree is late. Its mean lies 0.08 ns past the
+specification's window, and its pins spread over 0.70 ns once routed, more
+than the skew limit. Its latest pins are line-buffer bank 0 and its capture
+registers, at the west end of the north macro row next to the congested
+part of the band. The timing models carry the same spread in their clock
+tree path delays, so the chip's timing sees it.
 
 Port budgets
 ------------
@@ -59,22 +177,66 @@ Port budgets
 
    * - Ports
      - Clock
-     - Input and output delay outside the block
+     - Input and output delay outside the block, functional mode
+     - Shift mode
    * - ``s_cur_*``, ``s_prv_*``
      - ``clk``
+     - 4.0 ns
      - 4.0 ns
    * - ``m_flow_*``
      - ``clk``
      - 4.5 ns
+     - 4.5 ns
    * - ``s_axil_*``, ``irq``
      - ``axil_clk``
+     - 10 ns
+     - 10 ns
+   * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
+     - ``clk``
+     - 4.0 ns
      - 10 ns
    * - ``rst_n``, ``axil_rst_n``
      - none
      - at most 10 ns to the first synchronizer stage
+     - at most 10 ns
 
-Every port is characterized with a ``sky130_fd_sc_hd__buf_2`` driver and a
-15 fF load.
+The block is timed with a ``sky130_fd_sc_hd__buf_2`` driver and a 15 fF load
+on every port. Minimum input and output delays are 0 ns.
+
+Some ports have no arc in the timing models, because no timed path in the
+block starts or ends at them. ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``,
+``s_axil_wdata[31:16]`` and ``s_axil_wstrb[3:2]`` are not read.
+``s_axil_bresp`` and ``s_axil_rresp`` are tied low. ``test_mode`` and
+``scan_en`` are held at 0 in the functional mode. The constraints still
+give these ports their budgets.
+
+Scan and test mode
+------------------
+
+The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
+of 1,640 or 1,641 flops. In the shift mode, drive both clock ports with the
+25 MHz shift clock, hold ``test_mode`` and ``scan_en`` at 1, and shift
+through ``scan_in`` and ``scan_out``. ``ofe_shift.sdc`` holds the budgets of
+that mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Shift mode
+   * - ``test_mode``
+     - 0
+     - 1, which bypasses the reset synchronizers
+   * - ``scan_en``
+     - 0
+     - 1, which selects the scan inputs and holds every clock gate open
+   * - ``clk``, ``axil_clk``
+     - 100 MHz and 50 MHz
+     - 25 MHz shift clock on both
+
+A lockup latch stands where a chain passes from ``axil_clk`` flops to
+``clk`` flops. The chain order is the same in both revisions.
 
 Resets
 ------
@@ -82,25 +244,40 @@ Resets
 ``rst_n`` and ``axil_rst_n`` are asynchronous inputs. Each is synchronized
 in its own domain, so hold a reset for at least four cycles of its clock,
 with the clock running. The two can be asserted and released independently.
-Their effects are in the specification.
+In test mode the synchronizers are bypassed and the reset ports act on the
+flops directly. Their effects are in the specification.
 
 Power
 -----
 
 The supplies are ``VDD`` and ``VSS``, which also join the SRAMs' ``vccd1``
-and ``vssd1`` pins. The block's grid ends in horizontal met5 straps, 1.6 um
-wide at a 27.2 um pitch over the band, and straps over each macro row laid
-exactly on the SRAMs' turned supply stripes. Every strap runs from the west
-to the east die edge, and the LEF pins of ``VDD`` and ``VSS`` are those
-straps.
+and ``vssd1`` pins. The block's grid ends in horizontal met5 straps, 29 for
+each supply. Over the band they are 4.0 um wide at a pitch of 27.2 um, and
+over each macro row they are laid exactly on the SRAMs' turned supply
+stripes, 1.74 um wide. Every strap runs from the west to the east die edge,
+and the abstract's ``VDD`` and ``VSS`` pins are those straps.
 
 Feed the straps from the chip's grid at both ends, on the west and the east
 edge. The block's inputs and flow output leave on those edges too, but only
-on met2 and met3 inside the band, so the met5 ends are free, and feeding at
-both ends halves the longest path along a strap compared with one end.
-Sign-off computes static IR drop from exactly those points
-(``signoff/ofe.sources.toml``, written by ``make power-sources`` from the
-final grid: 58 strap ends for ``VDD`` and 50 for ``VSS``). Inside the block
-the drop must stay within 3% of the supply on each rail at the slow corner,
-with 8 mW for each SRAM, and the chip's own drop up to the feed points adds
-to it.
+on met3 inside the band, so the met5 ends are free, and feeding at both ends
+halves the longest path along a strap compared with one end. Sign-off
+computes static IR drop from exactly those points (``signoff/ofe.sources.toml``,
+written by ``make power-sources`` from the final grid: 58 strap ends for each
+supply). Inside the block the drop must stay within 3% of the supply on each
+rail at the slow corner, with 8 mW for each SRAM, and the chip's own drop up
+to the feed points adds to it.
+
+Between the straps, met5 is free over the block. Keep your own met5 off the
+straps, and route nothing of yours on met1 to met4 over the block.
+
+Revision B
+----------
+
+Revision B's east edge lies 3% of A's die width (about 95.5 um) further west
+than A's, so its die is that much narrower. West, north and south pins keep
+their coordinates. East pins keep their order and their north-south
+positions, and only their x coordinate follows the new edge. The met5 straps end at B's east edge, so
+the east feed points move with it. B is built from A's frozen netlist, with
+the same ports and chain order. Only its clock and repair buffers and cell
+sizes may differ, so its netlist, parasitics, timing models and insertion
+delays are B's own, and you must take them from B's views rather than A's.

@@ -102,6 +102,12 @@ bad input.
      - Insertion delay, skew and sink slew per clock and corner, flops and
        SRAM clock pins
      - ``clock-report-bad``: a skew limit the design misses
+   * - ``check-handoff``
+     - Every hand-off view present and not empty, abstract pins equal to the
+       final DEF's in name, direction, layer and place, obstructions, timing
+       model pins, clock pins and an arc for each clock that the design times
+       a port against, netlist ports equal to the DEF's
+     - ``check-handoff-bad``: a moved pin, a missing arc, a dropped port
    * - ``check-grt``
      - No overflow left by global route
      -
