@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in
 it, against the requirements alone. Each row gives the failing case that was
 shown, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows R12 to R14 come from a second review of the plan.
-Row R15 comes from the first global route and the first detailed route. The status column says what has
-run so far and what it showed.
+Row R15 comes from the first global route and the first detailed route, and
+rows R16 and R17 from working the two changes that R15 names through the
+cycle budget and the pipeline's stalls. The status column says what has run
+so far and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -178,4 +180,30 @@ run so far and what it showed.
      - Global route with no overflow and a clean detailed route, with the
        congestion figures in the run record.
      - open (runs 011 to 015: 10,358 tracks of overflow, 36,561 router
-       violations in the band's west half)
+       violations in the band's west half; run 016: the worst cut carries
+       2,333 nets, 112% of its tracks, and six other placements and an RTL
+       trial were worse)
+   * - R16
+     - high
+     - One write bus of one word a cycle from the decimator, as R15 proposes:
+       each 321 compute cycles take two input row pairs, which give 288
+       fine and 72 coarse words to write, 360 in all, so the bus would
+       stretch every such period to at least 360 cycles and the frame pair
+       to about 427,000 cycles against the limit of 400,000.
+     - None adopted. The four write channels and two read-back channels
+       stay, each granted by its bank where the read side leaves port 0
+       free.
+     - The workload run's ``FIGURE frame_cycles`` (364,959).
+     - closed, change not made
+   * - R17
+     - high
+     - Read-backs taken from the port-0 capture registers, as R15 proposes:
+       while ``adv`` is low, a capture register holds the word of the step
+       at the window load, and every bank is free on port 0 when the held
+       step is in phase 0, so a read-back granted then overwrites a word
+       that the window load still needs when the pipeline moves on.
+     - None adopted. The twelve read-back registers stay on the free clock.
+     - Bench runs backpressure and stall_one, which hold the output stream,
+       and so the read side of the pool, while input keeps arriving, and
+       compare every beat with the model.
+     - closed, change not made

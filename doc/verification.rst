@@ -91,6 +91,10 @@ bad input.
    * - ``measure-placement``
      - Density of the band and the channels, read pin to capture register
      -
+   * - ``cut-budget``
+     - Nets across the band every 200 um and across each channel mouth,
+       against the tracks that the router can use there, at most 75%
+     - ``cut-budget-bad``: the free logic mirrored east to west
    * - ``check-placed-slack``
      - Setup and hold at placement
      -
