@@ -26,7 +26,10 @@ Bench runs
      - Random input stalls, a first beat offered late
    * - ``motion_edge``
      - motion edge between neighbouring coarse columns
-     - Each output column takes its own coarse offset
+     - Each output column takes its own coarse offset. The case runs again
+       with ``s_prv_`` held for 300 cycles after START and ``m_flow_tready``
+       in bursts, which fills the previous frame's coarse write queue at a
+       coarse push
    * - ``narrow``
      - K = 8, motion changing every few rows
      - Output backpressure; a job repeated under output stalls swept across
@@ -137,16 +140,32 @@ reach 99.7% of the RTL's lines and 99.0% of
 its branches, and catch 28 of 30 mutants over all modules and 19 of 20 in
 control logic. Three survive:
 
-- ``u_sched.cycle_count`` with its clear stuck on: it differs only once the
-  24-bit cycle counter saturates, after 16.8 million cycles, about 180 s of
-  simulation against the 40 s that all runs may take.
-- ``u_sched.issue_read`` without its reset: after a one-cycle core reset it
-  makes one stray port-1 read that loads a hold register, which the next
-  job's first read overwrites before any window uses it. No port shows it.
-- ``u_decimator.pop`` with one term inverted: it needs the previous frame's
-  coarse write queue full at a coarse push with no grant in that cycle. 80
-  runs over widths, stream skews and stalls never reached the state one
-  step before it.
+- ``u_sched.cycle_count`` with its clear stuck on. The mutant clears the
+  24-bit cycle counter in every cycle where it neither starts nor counts.
+  While a job counts, that happens only once the counter has saturated, so
+  ``FRAME_CYCLES`` differs only for a job of more than 16.8 million cycles,
+  46 times the workload's frame pair. A run cannot preset the counter
+  instead, because the sign-off command refuses a testbench that names
+  anything inside ``dut``, and it simulates the netlists and the mutants as
+  flat designs in which the counter has no name.
+- ``u_sched.issue_read`` without its reset. The first reset edge clears
+  ``busy``, so from the second one on the flag loads 0 as before. The
+  mutant differs only after a core reset of exactly one cycle, and the
+  integration notes ask for at least four. Even then its one stray port-1
+  read loads only the hold registers, and the next job's first phase-0 read
+  reloads them before any window is loaded. A one-cycle core reset also
+  fails the warped-fetch assertion in the unchanged RTL, because the
+  assertion's history reaches back across the reset, so no run applies one.
+- ``u_decimator.pop`` with one term inverted. The mutant holds every beat
+  that makes no coarse push while the previous frame's coarse queue is full,
+  and no longer holds a beat that does. A coarse push always follows an even
+  beat (beats 3 mod 4, and the last beat of the row), so under the mutant
+  the queue has a free entry at every coarse push and never overflows. It
+  only adds stall cycles, and the output is unchanged. The specification
+  fixes no cycle count but the frame pair's budget, so no port check can
+  tell the two apart. The second job of ``motion_edge`` reaches a full queue
+  at a coarse push with no grant on the unchanged RTL, and the mutant passes
+  it.
 
 Not covered
 -----------
