@@ -27,7 +27,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   set spef [file rootname $::env(CLOCK_DB)].$corner.spef
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  set extract_args [expr {[info exists ::env(PNR_EXTRACT_ARGS)] ? $::env(PNR_EXTRACT_ARGS) : {}}]
+  extract_parasitics {*}$extract_args -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
   write_spef $spef
   read_spef $spef
 } else {
