@@ -180,3 +180,13 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      -
      - 125,642
      - 6.77 mm2
+   * - 017
+     - ``a23c22d``
+     - GDS, dirty
+     - -1.28 ns (global route)
+     - -46.10 ns
+     - +0.03 ns (global route, ff)
+     - 12,646
+     - 41,053
+     - 125,642
+     - 6.77 mm2
