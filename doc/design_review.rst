@@ -181,7 +181,7 @@ so far and what it showed.
        congestion figures in the run record.
      - open (runs 011 to 015: 10,358 tracks of overflow, 36,561 router
        violations in the band's west half; run 016: the worst cut carries
-       2,333 nets, 112% of its tracks, and six other placements and an RTL
+       2,333 nets, 112% of its tracks, and seven other placements and an RTL
        trial were worse)
    * - R16
      - high

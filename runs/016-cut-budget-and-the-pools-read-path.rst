@@ -3,7 +3,7 @@ Run 016: cut budget of the band and the pool's read path
 
 Run 015's placement (commit ``c118088``, 125,642 cells) was measured with
 the new cut budget, ``make cut-budget`` (``scripts/cut_budget.tcl``, commit
-``fce9b8f``), and five other placements were made from it on 4 threads and
+``fce9b8f``), and seven other placements were made from it on 4 threads and
 judged at global placement. None was better, and nothing of them entered the
 flow.
 
@@ -111,12 +111,23 @@ Attempts
    * - RTL with copied selects and gates, read-backs masked in ring order
      - 2,424 nets (117%)
      - x = 810
+   * - The twelve places, each with its rotator cone and row windows, stacked
+       north to south in a column at 1,300 to 1,703 um, in folded ring order
+     - 2,717 nets (128%)
+     - x = 1,410
+   * - The same with each window's column and row selects, 1,300 to 1,783 um
+     - 2,591 nets (123%)
+     - x = 1,410
 
 The first three were counted with an earlier version of the script at x =
 400 to 2,800 um. Holding the rotator and windows in one place put their own
 wiring across the cut there: a four-step rotator over twelve places moves
 each word by up to eight places, about 1,000 nets wherever its places lie
-side by side. The RTL trial gave every place of the rotator and every row
+side by side. Stacking the places north to south, so that the rotator's steps would run
+on the vertical layers, did not help either: within a column 400 to 480 um
+wide, each place's windows, selects and rotator cells still spread east to
+west, and 1,000 to 1,300 of the pool's own nets crossed the cut inside it.
+The RTL trial gave every place of the rotator and every row
 port its own copy of its select and load flag, every bank's capture
 registers and every row port their own clock gate, and masked each bank's
 read-back word with its own flags so that the two returned words were an

@@ -172,7 +172,7 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      - 6.77 mm2
    * - 016
      - ``fce9b8f``
-     - global placement, cut budget; six placements rejected
+     - global placement, cut budget; eight placements rejected
      - -0.19 ns
      - -0.50 ns
      - +0.70 ns
