@@ -113,3 +113,28 @@ ns: extraction counts the clock wires as drawn, detours and shorts
 included, and the latest sinks lie in the overflowing band. The clock
 window therefore holds with placement parasitics and
 stays open once routed, until the band routes.
+
+Sign-off on this layout
+-----------------------
+
+``signoff run signoff/ofe.toml --only slack,electrical,clocks -j 6`` on the
+final DEF and GDS of this run (about 35 minutes, the clocks check the longest):
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed, 1261 s
+         fail slew/func/ss_100C_1v60: 316 pins over; worst antload79/A 2.472 ns (at most 1)
+         fail capacitance/func/ss_100C_1v60: 8 pins over; worst rebuffer8286/Y 337 fF (at most 209.7)
+   OPEN  slack        35 of 36 items passed, 1265 s
+         fail setup/func/ss_100C_1v60: -0.76105 ns (at least 0), u_linebuf.capture0[6][14]$_DFF_P_/Q
+              to u_linebuf.cur_window[15][102]$_DFF_P_/D; 246 of 54200 endpoints miss, by 31.12 ns in all
+   PASS  clocks       16 of 16 items passed, 2038 s
+   figures: period_ns=10 setup_slack_ns=-0.76105 hold_slack_ns=0.11759
+
+Setup misses as in run 015 on the pool's captured words, which reach the
+row windows through wires that detour around the overflowing band; it is
+less deep (-0.76 against -0.90 ns) but wider (246 against 28 endpoints).
+Hold is met in both modes at every corner, at +0.118 ns at worst, and the
+command's own clock checks pass. The checks that read the wires (routing,
+antenna, drc, lvs) were not run on this layout; they follow the router's
+violations, which rose from 36,561 to 41,053.
