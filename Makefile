@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
-CONFIG := signoff/ofe.toml
+CONFIG = $(if $(filter b,$(VARIANT)),signoff/ofe_b.toml,signoff/ofe.toml)
 PYTHON ?= python3
 
 include flow/Makefile.inc
@@ -31,6 +31,9 @@ help:
 	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout in build/handoff/VARIANT"
 	@echo "make check-handoff  each hand-off view against the final DEF and the functional constraints"
 	@echo "make check-handoff-bad  the hand-off check on a copy of each view spoiled once, which must fail"
+	@echo "make STEP VARIANT=b a layout step of revision B, in build/flow_b, from A's stitched netlist"
+	@echo "make compare-pins   revision B's pins against revision A's final DEF"
+	@echo "make compare-pins-bad  the pin comparison on two spoiled copies of B's DEF, which must fail"
 	@echo "make ci             everything that CI runs"
 
 # Reference model

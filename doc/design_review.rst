@@ -82,7 +82,8 @@ so far and what it showed.
        outline. North pins only above channels. A routing strip along the
        die edge for the far control edge.
      - The pin comparison of revision B; the floorplan check in CI.
-     - floorplan check passes in A; B not built
+     - floorplan check passes in A and B; pin comparison passes on B's
+       floorplan, placed and final DEF (run 018)
    * - R7
      - medium
      - Capture registers at the channel mouths put about 45 fF on the

@@ -619,14 +619,17 @@ In shift mode the tester drives both clock ports with the 25 MHz shift clock.
 Each tree gets a delay section at its root where the tree alone falls short,
 so that every flop and SRAM clock pin sees 3.5 to 4.0 ns of insertion delay at
 the slow corner, with skew within 0.6 ns. ``axil_clk`` takes three
-delay cells. The tree of ``clk`` is late without one (4.03 to 4.31 ns with
-placement parasitics in run 015). Its floor is set by the pool's clock gate,
-whose 2,229 flops, the capture registers among them, lie over the whole
-die, and a trunk to region roots gained only 0.07 ns (run 014). The tree builder holds the
-clock slew at the flops to 0.18 ns at the slow corner, so that the typical
-corner stays near its 0.15 ns limit once the wires are routed. SRAM clock
-pins are hung on copies of the nearest leaf driver, so that they see the
-flops' stage count.
+delay cells. In revision A the tree builder may copy each clock gate near
+the flops it drives, because the pool's gate alone drives about 2,200 flops
+spread over the whole die: with one gate the tree reached it early and
+spanned the die below it, and ``clk`` came to 4.03 to 4.31 ns, and with
+copies it reaches 3.60 to 3.92 ns with placement parasitics (run 017).
+Revision B keeps the clock gates of A's frozen netlist and makes no copies.
+The tree builder holds the clock slew at the flops to 0.18 ns at the slow
+corner, so that the typical corner stays near its 0.15 ns limit once the
+wires are routed. SRAM clock pins are hung on copies of the nearest leaf
+driver, so that they see the flops' stage count, and a copy whose pin lies
+more than 250 um away stands 100 um from the pin.
 
 Floorplan
 ---------
@@ -704,8 +707,43 @@ points: at most 3% on each rail at the slow corner with 8 mW for each SRAM.
 Revision B
 ----------
 
-Revision B reads revision A's frozen netlist and changes only the outline,
-the flow SRAM's place and the east-end logic, the grid, and clock and repair
-buffers and sizes. The east edge moves in by 3% of A's die width, which
-raises utilization to about 57 to 58%. West, north and south pins keep their
-coordinates. East pins keep their order and their north-south positions.
+Revision B is laid out from revision A's stitched netlist, so it has A's
+logic, scan chains and clock gates, and only clock and repair buffers and
+cell sizes can differ. Its repairs therefore swap no pins and rebuild no
+logic, which A's repairs do. The tap cells that the netlist carries from A's rows
+are removed before the outline is set, and new ones are inserted for B's
+rows. B's die is A's die with the east edge moved in by 3% of A's width,
+rounded down to the 5 nm grid, and the flow reads A's die from A's placed
+DEF. The core keeps A's west, south and north edges and its 766 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Die
+     - 3183.88 x 2125.32 um
+     - 3088.36 x 2125.32 um (95.52 um less)
+   * - Core
+     - 3163.88 x 2083.52 um
+     - 3068.20 x 2083.52 um
+   * - Placeable area, floorplan check
+     - 2.743 mm2
+     - 2.544 mm2
+   * - Utilization at floorplan, floorplan check
+     - 52.1%
+     - 56.8%
+
+The macro rows end 3009.24 um from the west die edge with their east strip,
+so both rows stand at A's coordinates in B. The flow SRAM keeps A's x
+coordinate, because its west edge already lines up with the east side of the
+south row's east channel, and any move west would put it over that
+channel's mouth. The strip between its halo and the east core edge narrows
+from 131 um to 36 um, so the channel below the flow SRAM can no longer let
+its nets out to the east. B therefore lifts the flow SRAM to 80 um above the
+south row, against A's 40 um, and most of the east-end logic, the output
+packer among it, is placed further west in the band. The grid is drawn again
+for B's core, with the met5 straps ending at the new east edge. West and
+north pins keep A's coordinates exactly. The east pins keep their order and
+their north-south positions, and stand on the new edge at A's depth.

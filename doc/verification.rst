@@ -98,6 +98,14 @@ bad input.
      - Nets across the band every 200 um and across each channel mouth,
        against the tracks that the router can use there, at most 75%
      - ``cut-budget-bad``: the free logic mirrored east to west
+   * - ``compare-pins``
+     - Revision B's DEF against revision A's final DEF: the same west, south
+       and north die edges, the east edge moved in by 3% of A's width, the
+       same pins on the same edges and layers, every west, north and south
+       shape exactly where it was, and every east pin in A's order at A's
+       north-south position and depth from the edge
+     - ``compare-pins-bad``: a copy of B's DEF with one north pin moved by a
+       track, and one with the two southernmost east pins swapped
    * - ``check-placed-slack``
      - Setup and hold at placement
      -

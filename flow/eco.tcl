@@ -69,7 +69,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair on extracted parasitics, then route the touched nets again
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
-repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
+set keep_logic [expr {[info exists ::env(OFE_KEEP_LOGIC)] && $::env(OFE_KEEP_LOGIC) eq "1" ? "-skip_pin_swap" : ""}]
+repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose {*}$keep_logic
 detailed_placement
 check_placement -verbose
 

@@ -63,23 +63,31 @@ set core_width [expr {max(($cell_area / $target_util + $blocked) / $core_height,
 set core_width [expr {ceil($core_width / $::ofe_site_width) * $::ofe_site_width}]
 set die_width [expr {$core_width + 2 * $::ofe_margin_ew}]
 set die_height [expr {$core_bottom + $core_height + $::ofe_margin_north}]
-puts "floorplan: revision A die [format %.2f $die_width] x [format %.2f $die_height] um"
 
-# Take the die from the caller where given (revision B moves the east edge)
-if {[info exists ::env(OFE_DIE_WIDTH)] && $::env(OFE_DIE_WIDTH) ne ""} {
+# Take the die from the caller where given (revision B moves the east edge).
+# Counts of sites and rows get a millionth of slack before they are rounded
+# down, because a height given exactly, such as A's 2125.32 um, divides to
+# just under its 766 rows in floating point.
+set given [expr {[info exists ::env(OFE_DIE_WIDTH)] && $::env(OFE_DIE_WIDTH) ne ""}]
+if {$given} {
+  puts "floorplan: revision A die for this netlist [format %.2f $die_width] x [format %.2f $die_height] um, not used"
   set die_width $::env(OFE_DIE_WIDTH)
-  set core_width [expr {floor(($die_width - 2 * $::ofe_margin_ew) / $::ofe_site_width) * $::ofe_site_width}]
+  set core_width [expr {floor(($die_width - 2 * $::ofe_margin_ew) / $::ofe_site_width + 1e-6) * $::ofe_site_width}]
+} else {
+  puts "floorplan: revision A die [format %.2f $die_width] x [format %.2f $die_height] um"
 }
 if {[info exists ::env(OFE_DIE_HEIGHT)] && $::env(OFE_DIE_HEIGHT) ne ""} {
   set die_height $::env(OFE_DIE_HEIGHT)
-  set core_height [expr {floor(($die_height - $core_bottom - $::ofe_margin_north) / $::ofe_row_height) * $::ofe_row_height}]
+  set core_height [expr {floor(($die_height - $core_bottom - $::ofe_margin_north) / $::ofe_row_height + 1e-6) * $::ofe_row_height}]
 }
 
 set placeable [expr {$core_width * $core_height - $blocked}]
 puts "floorplan: scan-inserted cell area [format %.0f $cell_area] um2, placeable [format %.0f $placeable] um2,\
   utilization [format %.1f [expr {100 * $cell_area / $placeable}]]%"
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, core [format %.2f $core_width] x [format %.2f $core_height] um"
-puts "floorplan: revision B die width [format %.2f [expr {(1.0 - $::ofe_trim_b) * $die_width}]] um"
+if {!$given} {
+  puts "floorplan: revision B die width [format %.2f [expr {(1.0 - $::ofe_trim_b) * $die_width}]] um"
+}
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $::ofe_margin_ew $core_bottom [expr {$::ofe_margin_ew + $core_width}] [expr {$core_bottom + $core_height}]]

@@ -74,7 +74,8 @@ set east_column_x $x
 set flow [lindex $flow_srams 0]
 set flow_width [ofe_um [[$flow getMaster] getWidth]]
 set flow_x $east_column_x
-set flow_y [expr {$core_bottom + $line_height + $::ofe_flow_gap}]
+set flow_gap [expr {[info exists ::env(OFE_FLOW_GAP)] && $::env(OFE_FLOW_GAP) ne "" ? $::env(OFE_FLOW_GAP) : $::ofe_flow_gap}]
+set flow_y [expr {$core_bottom + $line_height + $flow_gap}]
 place_fixed $flow R0 $flow_x $flow_y
 lassign [pin_centre $flow din0*] - port0_y
 lassign [pin_centre $flow dout1*] - port1_y

@@ -190,3 +190,23 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      - 41,053
      - 125,642
      - 6.77 mm2
+   * - 018
+     - on ``6550ac8``
+     - revision B, GDS, dirty
+     - -2.53 ns (global route)
+     - -71.78 ns
+     - +0.07 ns (ff, global route)
+     - 23,875
+     - 167,081
+     - 125,642
+     - 6.56 mm2
+   * - 018
+     - on ``6550ac8``
+     - revision B, flow SRAM lifted, logic kept, global route
+     - -1.48 ns (global route)
+     - -217.13 ns
+     - +0.03 ns (ff, global route)
+     - 19,104
+     -
+     - 125,642
+     - 6.56 mm2

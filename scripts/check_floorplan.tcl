@@ -17,15 +17,17 @@ proc result {name ok detail} {
 }
 proc um {dbu} { global micron; expr {$dbu / $micron} }
 
-# Routing layers in the settings
+# Routing layers in the settings, where a later file overrides an earlier one
 set layers [dict create]
-set file [open $settings]
-while {[gets $file line] >= 0} {
-  if {[regexp {^\s*export\s+(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER)\s*[?:]?=\s*(\S+)} $line -> key value]} {
-    dict set layers $key $value
+foreach settings_file $settings {
+  set file [open $settings_file]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*export\s+(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER)\s*[?:]?=\s*(\S+)} $line -> key value]} {
+      dict set layers $key $value
+    }
   }
+  close $file
 }
-close $file
 result layers [expr {[dict exists $layers MIN_ROUTING_LAYER] && [dict exists $layers MAX_ROUTING_LAYER] \
   && [dict get $layers MIN_ROUTING_LAYER] eq "met1" && [dict get $layers MAX_ROUTING_LAYER] eq "met4"}] \
   "signal routing [dict get $layers MIN_ROUTING_LAYER]-[dict get $layers MAX_ROUTING_LAYER] in $settings"
@@ -160,10 +162,11 @@ foreach inst [concat $line_srams $flow_srams] {
 }
 set placeable [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
 set utilization [expr {100 * $cell_area / $placeable}]
+set target [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 52}]
 if {$placed_cells == 0} {
-  result utilization [expr {abs($utilization - 52) <= 2}] [format "%.1f%% of %.0f um2 at floorplan (52 +- 2)" $utilization $placeable]
+  result utilization [expr {abs($utilization - $target) <= 2}] [format "%.1f%% of %.0f um2 at floorplan (%s +- 2)" $utilization $placeable $target]
 } else {
-  result utilization [expr {$utilization >= 50}] [format "%.1f%% of %.0f um2 with placement buffers (52 at floorplan)" $utilization $placeable]
+  result utilization [expr {$utilization >= $target - 2}] [format "%.1f%% of %.0f um2 with placement buffers (%s at floorplan)" $utilization $placeable $target]
 }
 
 # Pin sides

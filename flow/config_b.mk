@@ -1,0 +1,31 @@
+# Layout settings of revision B
+
+include $(PROJECT_ROOT)/flow/config.mk
+
+# Repair at every stage
+# Keep A's logic: repairs swap no pins and rebuild no logic, so that only
+# sizes and buffers change, as revision B allows
+export SKIP_PIN_SWAP = 1
+export OFE_KEEP_LOGIC = 1
+
+# Floorplan
+# The netlist is revision A's stitched one, whose tap cells must go before the
+# outline is sized. Its flops are scan flops already, so the swap is skipped.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/frozen_start.tcl
+export POST_FLOORPLAN_TCL =
+# Lift the flow SRAM to 80 um above the south row. The strip east of it is
+# 36 um wide in B, against 131 um in A, so the 40 um channel below it can no
+# longer let its nets out to the east, and at 40 um the router left 38,448
+# violations there. The east pins keep the places that A's 40 um gives them.
+export OFE_FLOW_GAP = 80
+
+# Placement
+# Keep A's chains: no stitch, and no stitched netlist written
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export OFE_SCAN_NETLIST =
+
+# Clock tree
+# Keep A's clock gates: revision B may differ from A's frozen netlist only in
+# clock and repair buffers and sizes, so the tree makes no copies of gates
+export CTS_ARGS = -repair_clock_nets -max_skew 0.25 -max_slew 0.3 -max_sink_slew 0.18 \
+	-buf_list {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
