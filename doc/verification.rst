@@ -178,6 +178,13 @@ control logic. Three survive:
 Not covered
 -----------
 
+Since the clock tree copies clock gates (run 017), ``equiv-routed`` ends
+inconclusive: the checker spends its 600 s without relating the routed
+netlist's registers to the RTL's. The routed netlist rests on two proofs
+instead, the synthesized netlist against the RTL (``equiv``) and the final
+netlist against the synthesized one (the sign-off command's ``equiv``
+check, which also compares each register's clock).
+
 The equivalence proofs hold ``test_mode`` and ``scan_en`` at 0, so scan and
 test mode rest on the scan shift simulation alone, and no capture cycle is
 simulated. Glitches on clocks and resets are left to timing and the

@@ -138,3 +138,16 @@ Hold is met in both modes at every corner, at +0.118 ns at worst, and the
 command's own clock checks pass. The checks that read the wires (routing,
 antenna, drc, lvs) were not run on this layout; they follow the router's
 violations, which rose from 36,561 to 41,053.
+
+Equivalence
+-----------
+
+CI's proof of the routed netlist against the RTL ended inconclusive on this
+layout: the checker spent its 600 s and related none of the routed
+netlist's registers to the RTL's, where run 015's routed netlist, without
+copies of clock gates, had been proven. ``signoff run signoff/ofe.toml
+--only equiv`` proves this run's final netlist equal to the synthesized
+netlist in 164 s: 115 of 115 outputs, 26,246 of 26,246 registers' next
+states, clocks and resets, and 765 of 765 macro inputs. With the proof of
+the synthesized netlist against the RTL, that covers the routed netlist in
+functional mode, and ``equivalence_routed`` stands in ``signoff/pending``.
