@@ -96,7 +96,8 @@ foreach net [$block getNets] {
     if {$unit eq ""} { set unit ports }
   }
   if {[llength $points] < 2} continue
-  lappend nets [list $unit $points]
+  set xs [lmap point $points {lindex $point 0}]
+  lappend nets [list $unit [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $points]
 }
 puts "cut_budget: [llength $nets] signal nets on [file tail $database]"
 
@@ -162,14 +163,30 @@ proc mouth_tracks {x1 x2 y} {
   list [expr {int($width / $pitch(met2))}] [expr {max(0, int(($width - $strap_width) / $pitch(met4)))}]
 }
 
-# Count the nets across each cut and sort them by unit
-proc count_cut {test} {
+# Tell whether a net has pins on both sides of a band cut at x
+proc crosses_band {x low high points} {
+  expr {$low < $x && $high > $x}
+}
+
+# Tell whether a net has pins both inside a channel, beyond the mouth at y, and outside it
+proc crosses_mouth {x1 x2 y north low high points} {
+  set inside 0
+  set outside 0
+  foreach point $points {
+    lassign $point px py
+    if {$px > $x1 && $px < $x2 && ($north ? $py > $y : $py < $y)} { set inside 1 } else { set outside 1 }
+  }
+  expr {$inside && $outside}
+}
+
+# Count the nets across a cut and sort them by unit
+proc count_cut {test args} {
   global nets
   set total 0
   set units [dict create]
   foreach entry $nets {
-    lassign $entry unit points
-    if {![apply $test $points]} continue
+    lassign $entry unit low high points
+    if {![$test {*}$args $low $high $points]} continue
     incr total
     dict incr units $unit
   }
@@ -185,18 +202,7 @@ lappend table [format "%-22s %6s %6s %6s %7s %7s  %s" cut nets met3 met1 density
 # Cut the band every step from the core's west edge
 for {set x [expr {$core_left + $cut_step}]} {$x < $core_right} {set x [expr {$x + $cut_step}]} {
   lassign [band_tracks $x] met3 met1 fill
-  set test [list points [format {
-    set low 1e9
-    set high -1e9
-    set inside 0
-    foreach point $points {
-      lassign $point px py
-      set low [expr {min($low, $px)}]
-      set high [expr {max($high, $px)}]
-    }
-    expr {$low < %s && $high > %s}
-  } $x $x]]
-  lassign [count_cut $test] total units
+  lassign [count_cut crosses_band $x] total units
   set ratio [expr {100.0 * $total / max(1, $met3 + $met1)}]
   set worst [expr {max($worst, $ratio)}]
   set mark [expr {$ratio > $cut_limit ? "MISS" : ""}]
@@ -217,18 +223,8 @@ foreach row {north south} {
     set x1 [lindex $left 2]
     set x2 [lindex $right 0]
     set y [expr {$row eq "north" ? $band_top : $band_bottom}]
-    set far [expr {$row eq "north" ? "\$py > $y" : "\$py < $y"}]
     lassign [mouth_tracks $x1 $x2 $y] met2 met4
-    set test [list points [format {
-      set inside 0
-      set outside 0
-      foreach point $points {
-        lassign $point px py
-        if {$px > %s && $px < %s && %s} { set inside 1 } else { set outside 1 }
-      }
-      expr {$inside && $outside}
-    } $x1 $x2 $far]]
-    lassign [count_cut $test] total units
+    lassign [count_cut crosses_mouth $x1 $x2 $y [expr {$row eq "north"}]] total units
     set ratio [expr {100.0 * $total / max(1, $met2 + $met4)}]
     set worst [expr {max($worst, $ratio)}]
     set mark [expr {$ratio > $cut_limit ? "MISS" : ""}]
