@@ -27,5 +27,4 @@ export OFE_SCAN_NETLIST =
 # Clock tree
 # Keep A's clock gates: revision B may differ from A's frozen netlist only in
 # clock and repair buffers and sizes, so the tree makes no copies of gates
-export CTS_ARGS = -repair_clock_nets -max_skew 0.25 -max_slew 0.3 -max_sink_slew 0.18 \
-	-buf_list {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+export CTS_ARGS := $(filter-out -clone_clock_gates,$(CTS_ARGS))
