@@ -1,6 +1,6 @@
 # Equivalence with the RTL
 
-EQUIV_DIR := build/equiv
+EQUIV_DIR := build/equiv$(VARIANT_SUFFIX)
 EQUIV_THREADS ?= 6
 EQUIV_BUDGET_S ?= 600
 EQUIV_PLACED_DB ?= $(ORFS_RESULTS)/3_place.odb
@@ -16,10 +16,11 @@ EQUIV_FAULT_FROM := sky130_fd_sc_hd__a22o
 EQUIV_FAULT_TO := sky130_fd_sc_hd__o22a
 EQUIV_FAULT_PINS := A2\(.u_regs\.cfg_threshold\[
 
-.PHONY: equiv equiv-placed equiv-routed equiv-bad
+.PHONY: equiv equiv-placed equiv-routed equiv-frozen equiv-bad
 
-# Prepare a job folder: the reference without scan_out, the synthesis stages, the job
-# file, and a copy of the netlist whose scan_out is a wire. The checker refuses inputs
+# Prepare a job folder: the reference without scan_out (from the RTL, or from the
+# sources given as the third argument), the synthesis stages, the job file, and a
+# copy of the netlist whose scan_out is a wire. The checker refuses inputs
 # reached through a link or lying in its own folder, so everything goes to in/ below
 # the real path.
 define equiv_prepare
@@ -28,7 +29,7 @@ define equiv_prepare
 	mkdir -p $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/out
 	TMPDIR=/tmp $(SYNTH_CMD) ref --top ofe $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  --ignore-assertions --remove-port scan_out --findings $(EQUIV_DIR)/$(1)/in/ref.findings \
-	  -o $(EQUIV_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/$(1)/out/ref.log 2>&1 \
+	  -o $(EQUIV_DIR)/$(1)/in/ref.v $(or $(3),$(RTL_FILES)) > $(EQUIV_DIR)/$(1)/out/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/$(1)/out/ref.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
 	{ cat tools/equiv.yaml; \
@@ -58,7 +59,7 @@ define equiv_layout
 	mkdir -p $(EQUIV_DIR)
 	PLACED_DB=$(2) PLACED_NETLIST=$(EQUIV_DIR)/ofe_$(1).v $(PNR_RUN) tools/placed_netlist.tcl \
 	  > $(EQUIV_DIR)/$(1)_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)_netlist.log; exit 1; }
-	$(call equiv_prepare,$(1),$(EQUIV_DIR)/ofe_$(1).v)
+	$(call equiv_prepare,$(1),$(EQUIV_DIR)/ofe_$(1).v,$(3))
 	$(call equiv_run,$(1))
 	@test "$$(cat $(EQUIV_DIR)/$(1)/out/status)" = 0
 endef
@@ -69,6 +70,11 @@ equiv-placed: $(LAYOUT_DIR)/placed.def $(SYNTH_DIR)/ofe.v
 # Routed netlist, the last one that CI's flow writes
 equiv-routed: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v
 	$(call equiv_layout,routed,$(EQUIV_ROUTED_DB))
+
+# Revision B's routed netlist against revision A's stitched netlist, which B is
+# built from, read as the reference through the cells' functions
+equiv-frozen: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v $(A_LAYOUT_DIR)/ofe_scan.v
+	$(call equiv_layout,frozen,$(EQUIV_ROUTED_DB),$(A_LAYOUT_DIR)/ofe_scan.v)
 
 # Show that the check fails: one gate of the synthesized netlist is changed, and the
 # checker must find a difference (exit 1)

@@ -1,6 +1,6 @@
 # Scan shift and reset simulations in four states
 
-SCAN_DIR := build/scan
+SCAN_DIR := build/scan$(VARIANT_SUFFIX)
 XCHECK_DIR := build/xcheck
 SCAN_DB ?= $(ORFS_RESULTS)/5_2_route.odb
 SCAN_STITCH_LOG ?= $(LAYOUT_DIR)/place_run.log
