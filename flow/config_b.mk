@@ -28,3 +28,9 @@ export OFE_SCAN_NETLIST =
 # Keep A's clock gates: revision B may differ from A's frozen netlist only in
 # clock and repair buffers and sizes, so the tree makes no copies of gates
 export CTS_ARGS := $(filter-out -clone_clock_gates,$(CTS_ARGS))
+
+# Detailed route
+# The router left nets unrouted in B's band (run 019), and the stock stage then
+# writes no database: keep it, so that the later stages and the records have a
+# layout. check-route fails on the nets that the hook counts.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_keep.tcl
