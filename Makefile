@@ -27,10 +27,10 @@ help:
 	@echo "make equiv-routed   equivalence of the routed netlist with the RTL"
 	@echo "make route          clock trees, global and detailed route"
 	@echo "make gds            clock trees, routing, ECO and the GDS of revision A"
-	@echo "make signoff        the whole sign-off run and the project's own checks on the GDS"
-	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout in build/handoff/VARIANT"
-	@echo "make check-handoff  each hand-off view against the final DEF and the functional constraints"
-	@echo "make check-handoff-bad  the hand-off check on a copy of each view spoiled once, which must fail"
+	@echo "make signoff        both revisions to GDS, then the whole sign-off run and the project's own checks on each"
+	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions' final layouts in build/handoff/a and b"
+	@echo "make check-handoff  each hand-off view of both revisions against its final DEF and the functional constraints"
+	@echo "make check-handoff-bad  the hand-off check on a copy of each of A's views spoiled once, which must fail"
 	@echo "make STEP VARIANT=b a layout step of revision B, in build/flow_b, from A's stitched netlist"
 	@echo "make compare-pins   revision B's pins against revision A's final DEF"
 	@echo "make compare-pins-bad  the pin comparison on two spoiled copies of B's DEF, which must fail"
@@ -51,16 +51,37 @@ bench:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/placed.def
 
-# Whole sign-off of the routed design, then the checks that the command does not make.
-# Every step runs, and the target fails if any of them failed.
-SIGNOFF_OWN := check-floorplan measure-placement clock-report scan-sim xcheck check-route check-routed-slack
-signoff: gds
+# Whole sign-off of both revisions. Revision A is placed first, since revision B
+# starts from its stitched netlist; then each revision is laid out to GDS, the
+# sign-off command runs on it, and the project's own checks follow, with
+# SIGNOFF_JOBS revisions side by side (a sign-off run of one revision takes about
+# 18 GB). Every step runs, each revision's log is build/signoff_REVISION.log, and
+# the target fails if any step failed.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_CORES ?= 7
+SIGNOFF_ARGS ?=
+SIGNOFF_OWN_a := check-floorplan measure-placement cut-budget clock-report-routed scan-sim xcheck \
+	check-route check-routed-slack equiv-routed
+SIGNOFF_OWN_b := check-floorplan measure-placement cut-budget clock-report-routed scan-sim \
+	check-route check-routed-slack equiv-routed equiv-frozen compare-pins
+.PHONY: signoff-a signoff-b signoff-revision
+signoff:
+	$(MAKE) --no-print-directory VARIANT=a place
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-a signoff-b; status=$$?; \
+	  grep -hE "^(SIGNOFF|signoff-[ab]:)" build/signoff_a.log build/signoff_b.log; exit $$status
+
+signoff-a signoff-b: signoff-%:
+	@echo "signoff-$*: revision $* in build/signoff_$*.log"
+	@$(MAKE) --no-print-directory VARIANT=$* signoff-revision > build/signoff_$*.log 2>&1
+
+signoff-revision: gds $(if $(filter b,$(VARIANT)),$(FROZEN_START))
 	@failed=0; \
-	  $(SIGNOFF) run $(CONFIG) || failed=1; \
-	  for target in $(SIGNOFF_OWN); do \
-	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
+	  $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $(CONFIG) || failed=1; \
+	  for target in $(SIGNOFF_OWN_$(VARIANT)); do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff-$(VARIANT): $$target failed"; failed=1; }; \
 	  done; \
-	  exit $$failed
+	  if [ $$failed = 0 ]; then echo "signoff-$(VARIANT): every step passed"; \
+	  else echo "signoff-$(VARIANT): some steps failed"; fi; exit $$failed
 
 # Every check that CI runs
 ci:

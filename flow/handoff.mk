@@ -15,11 +15,18 @@ CHECK_HANDOFF = CHECK_VIEWS=$(1) CHECK_DEF=$(FINAL_DIR)/final.def CHECK_CORNERS=
 	CHECK_MODES="$(HANDOFF_MODES)" SRAM_VIEWS=$(SRAM_VIEWS) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
 	NUM_CORES=$(NUM_CORES) $(PNR_RUN) scripts/check_handoff.tcl
 
-.PHONY: handoff check-handoff check-handoff-bad
+.PHONY: handoff handoff-a handoff-b handoff-views check-handoff check-handoff-a check-handoff-b
+.PHONY: check-handoff-views check-handoff-bad
 
-# The views are made from the final database that make gds left, which this
-# target never rebuilds
-handoff: $(HANDOFF_VIEWS)
+# The views of both revisions, each in build/handoff/REVISION
+handoff: handoff-a handoff-b
+
+handoff-a handoff-b: handoff-%:
+	$(MAKE) --no-print-directory VARIANT=$* handoff-views
+
+# The views of one revision are made from the final database that make gds
+# left, which this target never rebuilds
+handoff-views: $(HANDOFF_VIEWS)
 	@echo "handoff: views of revision $(VARIANT) in $(HANDOFF_DIR)"
 
 # Layout, with the SRAM layouts merged and the pins drawn by make gds
@@ -47,13 +54,18 @@ $(HANDOFF_DIR)/ofe_%.sdc: constraints/ofe_%.sdc $(HANDOFF_DIR)/ofe_ss_100C_1v60.
 	$(call timed_run,$(HANDOFF_ENV) HANDOFF_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/sdc_$*.log,handoff $* sdc)
 	@grep -E "^handoff:" $(HANDOFF_DIR)/logs/sdc_$*.log
 
-# Check every view against the final DEF and the functional constraints
-check-handoff: handoff
+# Check every view of both revisions against its final DEF and the functional constraints
+check-handoff: check-handoff-a check-handoff-b
+
+check-handoff-a check-handoff-b: check-handoff-%:
+	$(MAKE) --no-print-directory VARIANT=$* check-handoff-views
+
+check-handoff-views: handoff-views
 	$(call CHECK_HANDOFF,$(HANDOFF_DIR))
 
 # Show that the check fails on a copy of each view spoiled once: a moved pin in
 # the abstract, a missing arc in a timing model and a dropped port in the netlist
-check-handoff-bad: handoff
+check-handoff-bad: handoff-views
 	tclsh tests/cases/handoff_bad/spoil.tcl $(HANDOFF_DIR) $(HANDOFF_BAD_DIR)
 	@for pair in abstract:abstract model:models netlist:netlist; do \
 	  view=$${pair%%:*}; item=$${pair##*:}; \

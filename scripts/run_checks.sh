@@ -33,6 +33,9 @@ steps=(
   "scan-sim scan_shift"
   "scan-sim-bad scan_shift_bad_input"
   "equiv-routed equivalence_routed"
+  "floorplan-b b_floorplan"
+  "compare-pins pin_comparison"
+  "compare-pins-bad pin_comparison_bad_input"
 )
 
 passed=0
