@@ -72,9 +72,13 @@ equiv-routed: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v
 	$(call equiv_layout,routed,$(EQUIV_ROUTED_DB))
 
 # Revision B's routed netlist against revision A's stitched netlist, which B is
-# built from, read as the reference through the cells' functions
-equiv-frozen: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v $(A_LAYOUT_DIR)/ofe_scan.v
-	$(call equiv_layout,frozen,$(EQUIV_ROUTED_DB),$(A_LAYOUT_DIR)/ofe_scan.v)
+# built from, read as the reference through the cells' functions. The start is
+# the copy with the scan_en tree's nets renamed (make frozen-start), less its
+# tap cells, which have no function and no timing model to read.
+equiv-frozen: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v $(FROZEN_START)
+	mkdir -p $(EQUIV_DIR)
+	grep -v "^ *sky130_fd_sc_hd__tapvpwrvgnd_1 " $(FROZEN_START) > $(EQUIV_DIR)/frozen_start.v
+	$(call equiv_layout,frozen,$(EQUIV_ROUTED_DB),$(EQUIV_DIR)/frozen_start.v)
 
 # Show that the check fails: one gate of the synthesized netlist is changed, and the
 # checker must find a difference (exit 1)
