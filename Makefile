@@ -53,11 +53,12 @@ early: place
 
 # Whole sign-off of both revisions. Revision A is placed first, since revision B
 # starts from its stitched netlist; then each revision is laid out to GDS, the
-# sign-off command runs on it, and the project's own checks follow, with
-# SIGNOFF_JOBS revisions side by side (a sign-off run of one revision takes about
-# 18 GB). Every step runs, each revision's log is build/signoff_REVISION.log, and
-# the target fails if any step failed.
-SIGNOFF_JOBS ?= 2
+# sign-off command runs on it, and the project's own checks follow. One
+# revision runs at a time unless SIGNOFF_JOBS is 2: a sign-off run of revision A
+# held up to 31 GB in its drc and lvs steps, so two need more than 64 GB. Every
+# step runs, each revision's log is build/signoff_REVISION.log, and the target
+# fails if any step failed.
+SIGNOFF_JOBS ?= 1
 SIGNOFF_CORES ?= 7
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_a := check-floorplan measure-placement cut-budget clock-report-routed scan-sim xcheck \
