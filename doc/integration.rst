@@ -11,10 +11,10 @@ Views
 -----
 
 Each revision is handed over as the views below. ``make handoff`` writes
-them from the final database that ``make gds`` leaves, into
-``build/handoff/a`` for revision A. Revision B uses the same target with
-``VARIANT=b`` and its own layout folder. ``make check-handoff`` compares
-every view with the final DEF and the functional constraints.
+them for both revisions from the final databases that ``make gds`` leaves,
+into ``build/handoff/a`` and ``build/handoff/b``. ``make check-handoff``
+compares every view of each revision with that revision's final DEF and the
+functional constraints.
 
 .. list-table::
    :header-rows: 1
