@@ -101,7 +101,7 @@ foreach clock {clk axil_clk} {
 }
 
 # Every clock gate must take its test enable from scan_en, through buffers
-# and an even number of inverters at most
+# (single and double buffers) and an even number of inverters at most
 set gates 0
 set loose {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -116,7 +116,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
-    if {![regexp {__(buf|clkbuf|inv|clkinv|bufinv)_\d+$} $master -> kind]} { set net "NULL"; break }
+    if {![regexp {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv)_\d+$} $master -> kind]} { set net "NULL"; break }
     if {$kind in {inv clkinv bufinv}} { set inverted [expr {!$inverted}] }
     set net [[$driver findITerm A] getNet]
   }
