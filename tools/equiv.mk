@@ -16,7 +16,7 @@ EQUIV_FAULT_FROM := sky130_fd_sc_hd__a22o
 EQUIV_FAULT_TO := sky130_fd_sc_hd__o22a
 EQUIV_FAULT_PINS := A2\(.u_regs\.cfg_threshold\[
 
-.PHONY: equiv equiv-placed equiv-routed equiv-frozen equiv-bad
+.PHONY: equiv equiv-placed equiv-routed equiv-frozen equiv-frozen-bad equiv-bad
 
 # Prepare a job folder: the reference without scan_out (from the RTL, or from the
 # sources given as the third argument), the synthesis stages, the job file, and a
@@ -41,7 +41,7 @@ endef
 
 # Run the checker in the real folder and keep its exit status in out/status
 define equiv_run
-	@echo "equiv: proving $(1) against the RTL, at most $(EQUIV_BUDGET_S) s"
+	@echo "equiv: proving $(1) against its reference, at most $(EQUIV_BUDGET_S) s"
 	cd $$(realpath -e $(EQUIV_DIR)/$(1)) && start=$$(date +%s) \
 	  && { $(EQUIV_CMD) --config job.yaml; echo $$? > out/status; } 2>&1 | tee out/run.txt \
 	  && echo "equiv: $(1) took $$(( $$(date +%s) - start )) s, exit $$(cat out/status)"
@@ -75,10 +75,27 @@ equiv-routed: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v
 # built from, read as the reference through the cells' functions. The start is
 # the copy with the scan_en tree's nets renamed (make frozen-start), less its
 # tap cells, which have no function and no timing model to read.
-equiv-frozen: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v $(FROZEN_START)
-	mkdir -p $(EQUIV_DIR)
-	grep -v "^ *sky130_fd_sc_hd__tapvpwrvgnd_1 " $(FROZEN_START) > $(EQUIV_DIR)/frozen_start.v
-	$(call equiv_layout,frozen,$(EQUIV_ROUTED_DB),$(EQUIV_DIR)/frozen_start.v)
+EQUIV_FROZEN_REF := $(EQUIV_DIR)/frozen_start.v
+$(EQUIV_FROZEN_REF): $(FROZEN_START)
+	mkdir -p $(@D)
+	grep -v "^ *sky130_fd_sc_hd__tapvpwrvgnd_1 " $< > $@
+
+equiv-frozen: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v $(EQUIV_FROZEN_REF)
+	$(call equiv_layout,frozen,$(EQUIV_ROUTED_DB),$(EQUIV_FROZEN_REF))
+
+# Show that the proof against the frozen start fails: the gate that equiv-bad
+# changes is changed in a copy of revision B's routed netlist
+equiv-frozen-bad: EQUIV_BUDGET_S = 300
+equiv-frozen-bad: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v $(EQUIV_FROZEN_REF)
+	PLACED_DB=$(EQUIV_ROUTED_DB) PLACED_NETLIST=$(EQUIV_DIR)/ofe_frozen_bad.v $(PNR_RUN) tools/placed_netlist.tcl \
+	  > $(EQUIV_DIR)/frozen_bad_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/frozen_bad_netlist.log; exit 1; }
+	$(call equiv_prepare,frozen_bad,$(EQUIV_DIR)/ofe_frozen_bad.v,$(EQUIV_FROZEN_REF))
+	tclsh tools/swap_cell.tcl $(EQUIV_DIR)/frozen_bad/in/net.v $(EQUIV_DIR)/frozen_bad/in/net.v \
+	  $(EQUIV_FAULT_FROM) $(EQUIV_FAULT_TO) '$(EQUIV_FAULT_PINS)'
+	$(call equiv_run,frozen_bad)
+	@test "$$(cat $(EQUIV_DIR)/frozen_bad/out/status)" = 1 \
+	  || { echo "equiv: the changed netlist was not found different from the frozen start"; exit 1; }
+	@echo "equiv: the changed netlist was found different from the frozen start, as expected"
 
 # Show that the check fails: one gate of the synthesized netlist is changed, and the
 # checker must find a difference (exit 1)
