@@ -56,10 +56,14 @@ block's constraints, so the delay of your own driver and wire counts once.
 The SRAMs have typical views only, which every corner uses with a 10%
 derate, so the model arcs that pass through an SRAM are estimates.
 
-The layout of revision A is not signed off. The router left violations in
-the west half of the band, and the extraction counts 14,595 connection
-faults, such as nets whose metal touches another net. The parasitics and
-models of revision A are extracted from that layout as drawn.
+Neither revision's layout is signed off (release 1.0, run 019). The router
+left violations in the band, 41,053 in revision A and 84,587 in revision B,
+where two clock nets also stay open, and the extraction counts 15,155 and
+25,129 connection faults, such as nets whose metal touches another net. The
+parasitics and models of both revisions are extracted from those layouts as
+drawn, so they show the intended connections with the detours of the
+overflowing band; they are fit for planning the chip's floorplan, trees and
+budgets, not for its sign-off.
 
 Pins
 ----
@@ -128,46 +132,71 @@ insertion delay below after the clock edge at the block's pin. The
 specification asks for 3.5 to 4.0 ns at the slow corner with at most
 0.6 ns of skew.
 
-.. list-table:: Insertion delay of revision A, routed and extracted, from an ideal edge at the clock pin (ns)
+.. list-table:: Insertion delay, routed and extracted as drawn, from an ideal edge at the clock pin (ns, run 019)
    :header-rows: 1
 
-   * - Corner
+   * - Revision and corner
      - ``clk`` min
      - ``clk`` mean
      - ``clk`` max
      - ``axil_clk`` min
      - ``axil_clk`` mean
      - ``axil_clk`` max
-   * - ss_100C_1v60
-     - 3.891
-     - 4.082
-     - 4.588
-     - 3.696
-     - 3.711
-     - 3.923
-   * - tt_025C_1v80
-     - 2.108
-     - 2.234
-     - 2.528
-     - 2.039
-     - 2.047
-     - 2.172
-   * - ff_n40C_1v95
-     - 1.403
-     - 1.496
-     - 1.669
-     - 1.364
-     - 1.370
-     - 1.440
+   * - A, ss_100C_1v60
+     - 3.450
+     - 3.663
+     - 4.088
+     - 3.568
+     - 3.637
+     - 3.666
+   * - A, tt_025C_1v80
+     - 1.909
+     - 2.021
+     - 2.256
+     - 1.953
+     - 1.996
+     - 2.013
+   * - A, ff_n40C_1v95
+     - 1.290
+     - 1.355
+     - 1.498
+     - 1.296
+     - 1.324
+     - 1.331
+   * - B, ss_100C_1v60
+     - 4.361
+     - 4.542
+     - 5.070
+     - 3.496
+     - 3.534
+     - 3.566
+   * - B, tt_025C_1v80
+     - 2.336
+     - 2.443
+     - 2.706
+     - 1.912
+     - 1.945
+     - 1.973
+   * - B, ff_n40C_1v95
+     - 1.515
+     - 1.600
+     - 1.758
+     - 1.268
+     - 1.291
+     - 1.308
 
 Each figure is the midway point between early and late arrival over every
-flop and SRAM clock pin (26,175 for ``clk`` and 97 for ``axil_clk``).
-Revision A's ``clk`` tree is late. Its mean lies 0.08 ns past the
-specification's window, and its pins spread over 0.70 ns once routed, more
-than the skew limit. Its latest pins are line-buffer bank 0 and its capture
-registers, at the west end of the north macro row next to the congested
-part of the band. The timing models carry the same spread in their clock
-tree path delays, so the chip's timing sees it.
+flop and SRAM clock pin (26,175 for ``clk`` and 97 for ``axil_clk``), as
+``make handoff`` prints it when it writes the timing models. The project's
+clock report (``make clock-report-routed``), which takes the late arrival,
+reads ``clk`` at 3.817 to 4.456 ns on revision A and 4.763 to 5.473 ns on
+revision B at the slow corner. Both revisions' ``clk`` trees are late and
+spread wider than the skew limit once routed, because the clock wires
+detour around the overflowing band; revision B's more so, since it keeps
+A's clock gates and its tree may not copy them near their flops, so the
+pool's one gate drives about 2,200 flops over the whole die. The timing
+models carry the same spread in their clock tree path delays, so the chip's
+timing sees it. Build your trees to each revision's own figures.
 
 Port budgets
 ------------

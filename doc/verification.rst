@@ -113,6 +113,10 @@ bad input.
      - Synthesized, placed and routed netlists equal to the RTL in functional
        mode
      - ``equiv-bad``: one gate changed
+   * - ``equiv-frozen`` (revision B)
+     - Revision B's routed netlist equal to revision A's stitched netlist, the
+       frozen start, in functional mode
+     - ``equiv-frozen-bad``: the same gate changed in a copy of B's netlist
    * - ``clock-report``
      - Insertion delay, skew and sink slew per clock and corner, flops and
        SRAM clock pins
@@ -127,9 +131,9 @@ bad input.
      - No overflow left by global route
      -
    * - ``check-route``, ``check-routed-slack``
-     - No router violation or antenna violation left in the detailed route,
-       and no negative setup or hold slack at the slow and fast corners with
-       extracted parasitics
+     - No router violation, antenna violation or open net left in the
+       detailed route, and no negative setup or hold slack at the slow and
+       fast corners with extracted parasitics
      -
 
 ``check-grt``, ``check-route`` and ``check-routed-slack`` read figures that the
@@ -178,12 +182,14 @@ control logic. Three survive:
 Not covered
 -----------
 
-Since the clock tree copies clock gates (run 017), ``equiv-routed`` ends
-inconclusive: the checker spends its 600 s without relating the routed
-netlist's registers to the RTL's. The routed netlist rests on two proofs
-instead, the synthesized netlist against the RTL (``equiv``) and the final
-netlist against the synthesized one (the sign-off command's ``equiv``
-check, which also compares each register's clock).
+Since revision A's clock tree copies clock gates (run 017), ``equiv-routed``
+ends inconclusive on A: the checker spends its 600 s without relating the
+routed netlist's registers to the RTL's. A's routed netlist rests on two
+proofs instead, the synthesized netlist against the RTL (``equiv``) and the
+final netlist against the synthesized one (the sign-off command's ``equiv``
+check, which also compares each register's clock). Revision B's tree makes
+no copies, and B's routed netlist is proven equal both to the RTL and to
+A's stitched netlist (run 019).
 
 The equivalence proofs hold ``test_mode`` and ``scan_en`` at 0, so scan and
 test mode rest on the scan shift simulation alone, and no capture cycle is
