@@ -81,6 +81,24 @@ Holding whole units in place moves their neighbours as well, as runs 012 and
 016 found, and the read path carries 1,000 to 2,400 nets across any cut
 inside it wherever it stands.
 
+Why the read path is wide wherever it stands
+--------------------------------------------
+
+The read path rotates the twelve banks' captured words (two 32-bit words a
+bank, 64 bits a place) in four steps of 1, 2, 4 and 8 places. Laid out along
+the band, each step sends every place's word to the place that many steps
+on, cyclically, so the middle of the rotator's own span is crossed by about
+twice the step's size in places for each step: 2 + 4 + 8 + 8 = 22 places of
+64 bits, about 1,400 wires, before the windows, selects and the words that
+pass through. That alone is 67% of a cut's 2,080 usable tracks, against the
+75% aim for everything. Holding the rotator in a column of its own (run 016)
+or in a region (this run) only moves that crossing; a new organization has
+to take the rotation off the band's horizontal tracks, for example by
+keeping rows whole in one bank, so that the bank-to-row map changes only
+once a row and the windows and column selects stay beside their banks.
+Stacking the places in the band's height (run 016) did not move the steps to
+the vertical layers, because each place's cells still spread east to west.
+
 Outcome
 -------
 
