@@ -1,15 +1,15 @@
 name,figure,value
 ofe-a,bench_frame_cycles,364959
-ofe-a,cell_area_um2,1.70613e+06
+ofe-a,cell_area_um2,1.68376e+06
 ofe-a,core_area_um2,6.58244e+06
 ofe-a,die_area_um2,6.76676e+06
-ofe-a,excepted_endpoints,3566
+ofe-a,excepted_endpoints,3590
 ofe-a,exceptions,8
-ofe-a,hold_slack_ns,0.108984
+ofe-a,hold_slack_ns,0.117593
 ofe-a,max_delays_ns,10
 ofe-a,period_ns,10
-ofe-a,power_mw,488.388
-ofe-a,setup_slack_ns,-0.897264
+ofe-a,power_mw,486.011
+ofe-a,setup_slack_ns,-0.761054
 ofe-a,synth_cells,125629
-ofe-a,timed_endpoints,108627
-ofe-a,wire_length_um,1.00248e+07
+ofe-a,timed_endpoints,108653
+ofe-a,wire_length_um,9.99527e+06
