@@ -183,7 +183,10 @@ so far and what it showed.
      - open (runs 011 to 015: 10,358 tracks of overflow, 36,561 router
        violations in the band's west half; run 016: the worst cut carries
        2,333 nets, 112% of its tracks, and seven other placements and an RTL
-       trial were worse)
+       trial were worse; run 019: 12,646 tracks of overflow and 41,053
+       violations at the release layout, and 14,876 and 84,587 in revision B;
+       run 020: units held in data-flow order were worse, and the pool's
+       rotator alone crosses the middle of its span with about 1,400 wires)
    * - R16
      - high
      - One write bus of one word a cycle from the decimator, as R15 proposes:

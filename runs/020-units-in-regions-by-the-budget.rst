@@ -3,9 +3,9 @@ Run 020: units held in data-flow order, judged by the cut budget
 
 Run 017's placement (commit ``a23c22d``, the same placement as run 015) was
 measured again with ``make cut-budget`` at commit ``41f1159``: the table is
-identical line for line with run 016's. One more placement was made from it
-on 4 threads with unit regions, in a copy of the tree, and judged at global
-placement. It was worse and nothing of it entered the flow.
+identical line for line with run 016's. Two more placements were made from
+it with unit regions, on 4 and 3 threads in copies of the tree, and judged
+at global placement. Both were worse and nothing of them entered the flow.
 
 Where the units stand
 ---------------------
@@ -45,16 +45,16 @@ on average (59% to 112%), so even a perfectly even spread of the same nets
 would stay above the 75% aim, though below the 90% at which global route
 began to overflow.
 
-Attempt: the units held in data-flow order
-------------------------------------------
+Attempts: units held in regions
+-------------------------------
 
-The solver lanes, the gradient array with the accumulators (one region, so
-that the products stay inside it), and the pool's read path were each held
-in an inclusive region across the band's height, sized at 70% of the cells
-that their flops and the logic behind them hold, from the west: lanes at x =
-20 to 1,001 um (0.469 mm2 of cells), gradient and accumulators at 1,002 to
-2,170 um (0.559 mm2), the read path at 2,171 to 2,623 um (0.216 mm2). The
-decimator, scheduler and packer stayed free.
+In the first, the solver lanes, the gradient array with the accumulators
+(one region, so that the products stay inside it), and the pool's read path
+were each held in an inclusive region across the band's height, sized at 70%
+of the cells that their flops and the logic behind them hold, from the west:
+lanes at x = 20 to 1,001 um (0.469 mm2 of cells), gradient and accumulators
+at 1,002 to 2,170 um (0.559 mm2), the read path at 2,171 to 2,623 um (0.216
+mm2). The decimator, scheduler and packer stayed free.
 
 .. list-table::
    :header-rows: 1
@@ -71,15 +71,27 @@ decimator, scheduler and packer stayed free.
      - 4,105 nets at x = 2,410 um (208.6%)
      - 13 of 15 and 6 of 10
      - -0.46 ns
+   * - Gradient and accumulators alone in one region at x = 1,100 to 2,268 um
+     - 2,933 nets at x = 1,410 um (143.2%)
+     - 11 of 15 and 2 of 10
+     - -0.01 ns
 
-The regions filled the band, and the free units were pushed to its east
-end: the decimator, whose inputs enter on the west edge, ended east of x =
-2,600 um, so 643 port nets and 460 of its own crossed x = 2,410 um, and the
-read path, now east of the middle, drew every west bank's words through the
-gradient region. The pool's own nets still counted 2,433 inside its region.
-Holding whole units in place moves their neighbours as well, as runs 012 and
-016 found, and the read path carries 1,000 to 2,400 nets across any cut
-inside it wherever it stands.
+The second placement held only the gradient array and the accumulators,
+next to the middle of the band, so that their products would stay away
+from the west half. The read path stayed in the west half (1,631 of its nets
+cross x = 610 um), so the window bus and the lanes' inputs crossed the
+region instead: 1,029 gradient, 824 pool and 388 lane nets at x = 1,410 um.
+Setup at placement improved to -0.01 ns, since the products' paths got
+shorter, but the band did not.
+
+In the first placement the regions filled the band, and the free units were
+pushed to its east end: the decimator, whose inputs enter on the west edge,
+ended east of x = 2,600 um, so 643 port nets and 460 of its own crossed x =
+2,410 um, and the read path, now east of the middle, drew every west bank's
+words through the gradient region. The pool's own nets still counted 2,433
+inside its region. Holding whole units in place moves their neighbours as
+well, as runs 012 and 016 found, and the read path carries 1,000 to 2,400
+nets across any cut inside it wherever it stands.
 
 Why the read path is wide wherever it stands
 --------------------------------------------
