@@ -210,3 +210,33 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      -
      - 125,642
      - 6.56 mm2
+   * - 019
+     - ``f36f2db``
+     - GDS, whole sign-off, release 1.0 (SIGNOFF OPEN)
+     - -0.76 ns (sign-off)
+     - -31.12 ns
+     - +0.118 ns (sign-off)
+     - 12,646
+     - 41,053
+     - 125,642
+     - 6.77 mm2
+   * - 019
+     - ``f36f2db``
+     - revision B, GDS, whole sign-off, release 1.0 (SIGNOFF FAIL)
+     - -1.74 ns (sign-off)
+     - -96.31 ns
+     - +0.096 ns (sign-off)
+     - 14,876
+     - 84,587
+     - 125,642
+     - 6.56 mm2
+   * - 020
+     - on ``41f1159``
+     - global placement, units in regions (two placements, worse)
+     - -0.46 and -0.01 ns
+     -
+     -
+     -
+     -
+     - 125,642
+     - 6.77 mm2

@@ -13,3 +13,17 @@ ofe-a,setup_slack_ns,-0.761054
 ofe-a,synth_cells,125629
 ofe-a,timed_endpoints,108653
 ofe-a,wire_length_um,9.99527e+06
+ofe-b,bench_frame_cycles,364959
+ofe-b,cell_area_um2,1.68001e+06
+ofe-b,core_area_um2,6.38335e+06
+ofe-b,die_area_um2,6.56375e+06
+ofe-b,excepted_endpoints,3564
+ofe-b,exceptions,8
+ofe-b,hold_slack_ns,0.095753
+ofe-b,max_delays_ns,10
+ofe-b,period_ns,10
+ofe-b,power_mw,475.061
+ofe-b,setup_slack_ns,-1.74282
+ofe-b,synth_cells,125629
+ofe-b,timed_endpoints,108626
+ofe-b,wire_length_um,9.99622e+06
