@@ -55,13 +55,28 @@ equiv: $(SYNTH_DIR)/ofe.v
 
 # Netlist written from a layout database, since placement adds repair buffers after the
 # scan chains are stitched
-define equiv_layout
+define equiv_netlist
 	mkdir -p $(EQUIV_DIR)
 	PLACED_DB=$(2) PLACED_NETLIST=$(EQUIV_DIR)/ofe_$(1).v $(PNR_RUN) tools/placed_netlist.tcl \
 	  > $(EQUIV_DIR)/$(1)_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)_netlist.log; exit 1; }
+endef
+
+define equiv_layout
+	$(call equiv_netlist,$(1),$(2))
 	$(call equiv_prepare,$(1),$(EQUIV_DIR)/ofe_$(1).v,$(3))
 	$(call equiv_run,$(1))
 	@test "$$(cat $(EQUIV_DIR)/$(1)/out/status)" = 0
+endef
+
+# Change one gate in a prepared job's netlist, the first AND-OR that passes a
+# THRESHOLD bit, and require the checker to find a difference (exit 1)
+define equiv_fault
+	tclsh tools/swap_cell.tcl $(EQUIV_DIR)/$(1)/in/net.v $(EQUIV_DIR)/$(1)/in/net.v \
+	  $(EQUIV_FAULT_FROM) $(EQUIV_FAULT_TO) '$(EQUIV_FAULT_PINS)'
+	$(call equiv_run,$(1))
+	@test "$$(cat $(EQUIV_DIR)/$(1)/out/status)" = 1 \
+	  || { echo "equiv: the changed netlist of $(1) was not found different"; exit 1; }
+	@echo "equiv: the changed netlist of $(1) was found different, as expected"
 endef
 
 equiv-placed: $(LAYOUT_DIR)/placed.def $(SYNTH_DIR)/ofe.v
@@ -87,24 +102,12 @@ equiv-frozen: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v $(EQUIV_FROZEN_REF)
 # changes is changed in a copy of revision B's routed netlist
 equiv-frozen-bad: EQUIV_BUDGET_S = 300
 equiv-frozen-bad: $(EQUIV_ROUTED_DB) $(SYNTH_DIR)/ofe.v $(EQUIV_FROZEN_REF)
-	PLACED_DB=$(EQUIV_ROUTED_DB) PLACED_NETLIST=$(EQUIV_DIR)/ofe_frozen_bad.v $(PNR_RUN) tools/placed_netlist.tcl \
-	  > $(EQUIV_DIR)/frozen_bad_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/frozen_bad_netlist.log; exit 1; }
+	$(call equiv_netlist,frozen_bad,$(EQUIV_ROUTED_DB))
 	$(call equiv_prepare,frozen_bad,$(EQUIV_DIR)/ofe_frozen_bad.v,$(EQUIV_FROZEN_REF))
-	tclsh tools/swap_cell.tcl $(EQUIV_DIR)/frozen_bad/in/net.v $(EQUIV_DIR)/frozen_bad/in/net.v \
-	  $(EQUIV_FAULT_FROM) $(EQUIV_FAULT_TO) '$(EQUIV_FAULT_PINS)'
-	$(call equiv_run,frozen_bad)
-	@test "$$(cat $(EQUIV_DIR)/frozen_bad/out/status)" = 1 \
-	  || { echo "equiv: the changed netlist was not found different from the frozen start"; exit 1; }
-	@echo "equiv: the changed netlist was found different from the frozen start, as expected"
+	$(call equiv_fault,frozen_bad)
 
-# Show that the check fails: one gate of the synthesized netlist is changed, and the
-# checker must find a difference (exit 1)
+# Show that the check fails: one gate of the synthesized netlist is changed
 equiv-bad: EQUIV_BUDGET_S = 300
 equiv-bad: $(SYNTH_DIR)/ofe.v
 	$(call equiv_prepare,faulty,$(SYNTH_DIR)/ofe.v)
-	tclsh tools/swap_cell.tcl $(EQUIV_DIR)/faulty/in/net.v $(EQUIV_DIR)/faulty/in/net.v \
-	  $(EQUIV_FAULT_FROM) $(EQUIV_FAULT_TO) '$(EQUIV_FAULT_PINS)'
-	$(call equiv_run,faulty)
-	@test "$$(cat $(EQUIV_DIR)/faulty/out/status)" = 1 \
-	  || { echo "equiv: the changed netlist was not found different"; exit 1; }
-	@echo "equiv: the changed netlist was found different, as expected"
+	$(call equiv_fault,faulty)
