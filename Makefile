@@ -55,7 +55,8 @@ early: place
 # starts from its stitched netlist; then each revision is laid out to GDS, the
 # sign-off command runs on it, and the project's own checks follow. One
 # revision runs at a time unless SIGNOFF_JOBS is 2: a sign-off run of revision A
-# held up to 31 GB in its drc and lvs steps, so two need more than 64 GB. Every
+# held up to 31 GB in its drc and lvs steps, and with B's run started beside it
+# the machine's 47 GB were down to 4 GB free within minutes (run 019). Every
 # step runs, each revision's log is build/signoff_REVISION.log, and the target
 # fails if any step failed.
 SIGNOFF_JOBS ?= 1
