@@ -7,7 +7,8 @@ shown, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows R12 to R14 come from a second review of the plan.
 Row R15 comes from the first global route and the first detailed route, and
 rows R16 and R17 from working the two changes that R15 names through the
-cycle budget and the pipeline's stalls. The status column says what has run
+cycle budget and the pipeline's stalls. Row R18 comes from working the
+reorganization that run 020 names through the pool's bank map. The status column says what has run
 so far and what it showed.
 
 .. list-table::
@@ -186,7 +187,10 @@ so far and what it showed.
        trial were worse; run 019: 12,646 tracks of overflow and 41,053
        violations at the release layout, and 14,876 and 84,587 in revision B;
        run 020: units held in data-flow order were worse, and the pool's
-       rotator alone crosses the middle of its span with about 1,400 wires)
+       rotator alone crosses the middle of its span with about 1,400 wires;
+       run 021: a one-step rotator, the decimator at the west edge, the read
+       path in bit slices and an untimed placement were worse, and 1,398 of
+       the 2,333 nets across the hot cut span more than 200 um)
    * - R16
      - high
      - One write bus of one word a cycle from the decimator, as R15 proposes:
@@ -210,4 +214,21 @@ so far and what it showed.
      - Bench runs backpressure and stall_one, which hold the output stream,
        and so the read side of the pool, while input keeps arriving, and
        compare every beat with the model.
+     - closed, change not made
+   * - R18
+     - high
+     - Rows kept whole in one bank, with the row windows and the column
+       selects beside their banks, as run 020 proposes: the map from banks to
+       row ports then changes once a row, but it still changes, since row
+       port i reads row y-10+i, which lies in bank (y-10+i) mod 12. The
+       rotation across all twelve banks stays, and it moves behind the
+       windows and the column selects, where each of the 36 bank reads of a
+       slot gives a 32-bit column word every cycle (1,152 bits) in place of
+       the 24 captured words (768 bits) that the rotator takes now. Whole
+       rows would fit in the banks (504 of each bank's 512 words), but more
+       nets would cross the band, not fewer.
+     - None adopted.
+     - Reasoning on the bank map and the bus widths; no trial was built.
+       Run 021 measures the flows across the band's hot cut that a change
+       has to remove.
      - closed, change not made

@@ -240,3 +240,13 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      -
      - 125,642
      - 6.77 mm2
+   * - 021
+     - ``2a2b038``
+     - detailed route, rebuilt as run 019; four more placements (worse)
+     - -0.19 ns (placement)
+     - -0.50 ns
+     - +0.70 ns (placement)
+     - 12,646
+     - 41,053
+     - 125,642
+     - 6.77 mm2
