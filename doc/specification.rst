@@ -13,9 +13,9 @@ residual. Flow leaves on one 64-bit AXI4-Stream, two Q8.8 vectors per beat.
 The block is built flat on sky130hd at 100 MHz, with twelve 512x32 line-buffer
 SRAMs and one 256x32 flow SRAM. It synthesizes to about 126,000 cells with two
 solver lanes, against the first estimate of 90,000 (the line-buffer pool and
-the gradient array came out larger than planned). Revision A is closed at the base outline.
-Revision B is built from revision A's frozen netlist on an outline whose east
-edge is 3% of the width further west.
+the gradient array came out larger than planned). Revision A is laid out at
+the base outline. Revision B is built from revision A's frozen netlist on an
+outline whose east edge is 3% of the width further west.
 
 Ports and registers are specified in :doc:`interface`. This document owns
 every bit width and rounding rule, and the bit-exact model in ``model/``
