@@ -16,7 +16,7 @@ EQUIV_FAULT_FROM := sky130_fd_sc_hd__a22o
 EQUIV_FAULT_TO := sky130_fd_sc_hd__o22a
 EQUIV_FAULT_PINS := A2\(.u_regs\.cfg_threshold\[
 
-.PHONY: equiv equiv-placed equiv-routed equiv-frozen equiv-frozen-bad equiv-bad
+.PHONY: equiv equiv-placed equiv-routed equiv-frozen equiv-frozen-bad equiv-bad gate-copies-bad
 
 # Prepare a job folder: the reference without scan_out (from the RTL, or from the
 # sources given as the third argument), the synthesis stages, the job file, and a
@@ -54,7 +54,10 @@ equiv: $(SYNTH_DIR)/ofe.v
 	@test "$$(cat $(EQUIV_DIR)/synthesized/out/status)" = 0
 
 # Netlist written from a layout database, since placement adds repair buffers after the
-# scan chains are stitched
+# scan chains are stitched. The clock tree's copies of clock gates are folded back
+# into their originals first (tools/merge_gate_copies.tcl), after checking that each
+# copy's inputs reach the original's drivers, since the checker finds no relation
+# between the registers within its budget while the copies stand (run 021).
 define equiv_netlist
 	mkdir -p $(EQUIV_DIR)
 	PLACED_DB=$(2) PLACED_NETLIST=$(EQUIV_DIR)/ofe_$(1).v $(PNR_RUN) tools/placed_netlist.tcl \
@@ -111,3 +114,13 @@ equiv-bad: EQUIV_BUDGET_S = 300
 equiv-bad: $(SYNTH_DIR)/ofe.v
 	$(call equiv_prepare,faulty,$(SYNTH_DIR)/ofe.v)
 	$(call equiv_fault,faulty)
+
+# Show that folding the copies of clock gates refuses a copy whose enable differs
+# from its original's: the first copy's GATE pin is moved to its SCE net
+gate-copies-bad: $(EQUIV_ROUTED_DB)
+	mkdir -p $(EQUIV_DIR)
+	! MERGE_SPOIL=tests/cases/gate_copy_bad/spoil.tcl PLACED_DB=$(EQUIV_ROUTED_DB) \
+	  PLACED_NETLIST=$(EQUIV_DIR)/ofe_gate_copies_bad.v $(PNR_RUN) tools/placed_netlist.tcl \
+	  > $(EQUIV_DIR)/gate_copies_bad.log 2>&1
+	grep -q "merge_gate_copies: pin GATE of clone_" $(EQUIV_DIR)/gate_copies_bad.log
+	@echo "gate-copies-bad: the copy with another enable was refused, as it must be"
