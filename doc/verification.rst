@@ -111,8 +111,12 @@ bad input.
      -
    * - ``equiv``, ``equiv-placed``, ``equiv-routed``
      - Synthesized, placed and routed netlists equal to the RTL in functional
-       mode
-     - ``equiv-bad``: one gate changed
+       mode; before a layout's netlist is written, each copy of a clock gate
+       that the tree made is folded back into its original once its CLK,
+       GATE and SCE pins are found to reach the original's drivers through
+       buffers and inverters of the same polarity
+     - ``equiv-bad``: one gate changed; ``gate-copies-bad``: the first copy's
+       GATE pin moved to its SCE net, which the fold must refuse
    * - ``equiv-frozen`` (revision B)
      - Revision B's routed netlist equal to revision A's stitched netlist, the
        frozen start, in functional mode
@@ -182,14 +186,16 @@ control logic. Three survive:
 Not covered
 -----------
 
-Since revision A's clock tree copies clock gates (run 017), ``equiv-routed``
-ends inconclusive on A: the checker spends its 600 s without relating the
-routed netlist's registers to the RTL's. A's routed netlist rests on two
-proofs instead, the synthesized netlist against the RTL (``equiv``) and the
-final netlist against the synthesized one (the sign-off command's ``equiv``
-check, which also compares each register's clock). Revision B's tree makes
-no copies, and B's routed netlist is proven equal both to the RTL and to
-A's stitched netlist (run 019).
+Revision A's clock tree copies 14 clock gates (run 017). With the copies
+standing, ``equiv-routed`` ended inconclusive: the checker spent its 600 s
+without relating the routed netlist's registers to the RTL's. Since run 021
+the proof reads the routed netlist with each copy folded into its original,
+and ends equivalent in under a minute. What the proof does not cover is that
+a copy gates like its original; the fold stands for that by checking that
+the copy is the same kind of cell and that its three inputs reach the same
+drivers with the same polarity. Revision B's tree makes no copies, and B's
+routed netlist is proven equal both to the RTL and to A's stitched netlist
+(run 019).
 
 The equivalence proofs hold ``test_mode`` and ``scan_en`` at 0, so scan and
 test mode rest on the scan shift simulation alone, and no capture cycle is

@@ -33,6 +33,7 @@ steps=(
   "scan-sim scan_shift"
   "scan-sim-bad scan_shift_bad_input"
   "equiv-routed equivalence_routed"
+  "gate-copies-bad gate_copies_bad_input"
   "floorplan-b b_floorplan"
   "compare-pins pin_comparison"
   "compare-pins-bad pin_comparison_bad_input"
