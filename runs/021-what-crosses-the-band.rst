@@ -10,7 +10,8 @@ of its usable tracks), 12,646 tracks of overflow after global route, and
 The placement was then measured more finely than the cut budget does, and
 four more placements were made from it in copies of the tree, on 4 threads,
 and judged with ``make cut-budget``. None was better, and nothing of them
-entered the flow.
+entered the flow. The routed netlist was then proven equal to the RTL for
+the first time since the tree began to copy clock gates.
 
 What crosses x = 1,010 um
 -------------------------
@@ -114,6 +115,23 @@ own nets across any cut through it, and every slice still needs the
 captured words of all twelve banks: the cuts inside the slices reached
 2,685 and 3,019 nets. Without timing, the placer spread the units much as
 with it.
+
+Equivalence of the routed netlist
+---------------------------------
+
+On this build's routed database, ``make equiv-routed`` ended inconclusive as
+in runs 017 and 019: the checker spent its 600 s (6 threads) without a
+relation between the registers, and named the tree's 14 copies of clock
+gates among the registers without a partner. Paired registers with copies
+allowed stopped on the 577 registers that the reference names after nets,
+and clock gates read as enables also spent the 600 s. The netlist for the
+proofs is now written with each copy folded into its original, after a check
+that the copy's CLK, GATE and SCE pins reach the original's drivers with the
+same polarity (``tools/merge_gate_copies.tcl``, commit ``d3550be``). All 14
+copies passed the check, and the routed netlist was proven equal to the RTL
+in 53 s. ``make gate-copies-bad`` moves the first copy's GATE pin to its SCE
+net and sees the fold refuse it. ``equivalence_routed`` leaves
+``signoff/pending``.
 
 Outcome
 -------
