@@ -190,7 +190,10 @@ so far and what it showed.
        rotator alone crosses the middle of its span with about 1,400 wires;
        run 021: a one-step rotator, the decimator at the west edge, the read
        path in bit slices and an untimed placement were worse, and 1,398 of
-       the 2,333 nets across the hot cut span more than 200 um)
+       the 2,333 nets across the hot cut span more than 200 um; run 022: a
+       structural trial of two half-rate pipelines, each on the six banks of
+       its half, overflowed by 987 tracks at its own outline of 7.15 mm2 and
+       by 3,913 on revision A's)
    * - R16
      - high
      - One write bus of one word a cycle from the decimator, as R15 proposes:

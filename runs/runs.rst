@@ -250,3 +250,14 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      - 41,053
      - 125,642
      - 6.77 mm2
+   * - 022
+     - on ``d195a2f``
+     - global route, trial RTL of two half-rate pipelines (own outline; A's
+       outline)
+     - -0.44 and -0.34 ns (global route)
+     - -0.94 and -10.18 ns
+     - +0.23 and +0.53 ns (global route)
+     - 987 and 3,913
+     -
+     - 136,358
+     - 7.15 and 6.77 mm2
