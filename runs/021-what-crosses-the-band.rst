@@ -147,23 +147,10 @@ organization that keeps the wide stages of the pipeline beside the banks
 that feed them can give. Design review R18 sets out why the change that run
 020 named, rows kept whole in one bank, does not do that.
 
-One organization that would, estimated here and not built: two pipelines at
-half the rate, each with one solver lane, a gradient array and accumulators
-for one column, and the six banks of its own half of the band, which hold
-that half of every row (the overlap of 12 entering columns written to both),
-the east half one row period behind the west so that each output row leaves
-in column order without a buffer.
-Each half then reads 34 words every four cycles, 8.5 a cycle against the 9
-that its six banks give, and no bank word, window or product crosses the
-band's middle; what crosses is the write data of the east half, the coarse
-offsets and the west lane's vectors. Its cost is in cycles: a fine row takes
-132 cycles a half (120 outputs and 12 entering columns of overlap, one
-column a cycle) and a coarse row 75, so the specification's budget comes to
-400,536 cycles against the limit of 400,000 with its allowance of 10 cycles
-a row, and to about 384,400 with the overhead that the workload run
-measures now. Its cost in area is a second set of row windows (each half
-needs all 34 rows, about 3,700 flops more), against two six-place rotators
-in place of one of twelve; with the outline already at the specification's
-6.77 mm2 at 52%, it would have to save that area elsewhere. It changes
-every unit except the registers, and it leaves the model and the bench as
-they are, since the ports behave the same.
+One organization that would: two pipelines at half the rate, each with one
+solver lane, a gradient array and an accumulator for one column, and the six
+banks of its own half of the band, which hold that half of every row. Each
+half then reads 34 words every four cycles, 8.5 a cycle against the 9 that
+its six banks give, and no bank word, window or product crosses the band's
+middle. Run 022 tries its structure at global route and works out its
+cycles, bank reads, output order and area.

@@ -89,18 +89,43 @@ hangs the windows and held words of both halves, about 8,000 flops, on one
 clock gate; a design of its own would give each half its own gates, and this
 figure was not judged.
 
+What a design of it has to settle
+---------------------------------
+
+Worked through on paper after the trial, not built:
+
+* Arithmetic. The specification fixes one warp offset for each pair of
+  fine columns. A half that enters one column a cycle stays bit-exact if
+  column ``u`` reads its three bus columns with the offset of the pair at
+  ``2 floor(u/2)``.
+* Cycles. With one column a cycle a half enters only its outputs and five
+  columns on each side: 130 cycles a fine row and 76 a coarse row at full
+  size, if each half solves the coarse columns that its own fine rows read
+  (the two ranges overlap by six). With the specification's allowance of 10
+  cycles a row the frame pair takes 397,296 cycles, within 400,000.
+* Banks. With six banks a half and four-cycle slots, each bank gives four
+  reads on port 1 and two on port 0; 21 current and 13 previous rows at one
+  offset put at most six reads into a bank on the fine level, and offsets
+  three banks apart at most five on the coarse level. A half's words of a
+  row (36 of 72 on the fine level, 21 of 36 on the coarse level) take 400 of
+  a bank's 512 words.
+* Output order. Both halves produce vectors at once, but a row's west
+  vectors leave before its east vectors, so about one row of vectors (120 at
+  full size, 3,840 bits) has to wait whatever the two halves' phase. The
+  trial had no such buffer. In flops it adds about 0.1 mm2 of cells; in the
+  banks' spare words it takes about 21 of a half's 24 port-0 cycles a slot
+  (10 of them row reads), or about 17 if both halves share it.
+
 Outcome
 -------
 
 The organization removes most of the band's overflow at the cause, and it
 is the direction for the next change of the architecture. It cannot be
 taken as the trial stands: the trial's outline at 52% is 7.147 mm2, over
-the specification's 7 mm2 and over the 6.77 mm2 of the lock, and its
-budget comes to 400,536 cycles with the specification's allowance of 10
-cycles a row (run 021). A design of it has to keep the row windows, held
-words and column-sum history of two halves within the present area, for
-example by windows that reach only the warp's five offsets and by loading
-each half's words just in time, and it has to bring the row overhead under
-10 cycles. It then needs the specification, the review of R15 to R18's kind,
-the RTL with the bench, mutants, coverage and equivalence, and a new freeze
-that revision B is rebuilt from. None of this was started in this run.
+the specification's 7 mm2 and over the 6.77 mm2 of the lock, before the
+buffer that the output order needs. The extra registers are a second set of
+row windows (about 2,500), held words of four-cycle slots (about 1,000) and
+a second column-sum history, and a design has to win that area back, or
+more, before it gets its specification, the review of R15 to R18's kind, the
+RTL with the bench, mutants, coverage and equivalence, and a new freeze that
+revision B is rebuilt from. None of this was started in this run.
