@@ -193,7 +193,8 @@ so far and what it showed.
        the 2,333 nets across the hot cut span more than 200 um; run 022: a
        structural trial of two half-rate pipelines, each on the six banks of
        its half, overflowed by 987 tracks at its own outline of 7.15 mm2 and
-       by 3,913 on revision A's)
+       by 3,913 on revision A's; run 023: a trial with each frame's rows in
+       one half of the bank ring overflowed by 3,249 at the same outline)
    * - R16
      - high
      - One write bus of one word a cycle from the decimator, as R15 proposes:

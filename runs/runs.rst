@@ -261,3 +261,13 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      -
      - 136,358
      - 7.15 and 6.77 mm2
+   * - 023
+     - on ``ba5de7d``
+     - global route, trial RTL with each frame in one half of the ring
+     - -0.58 ns (global route)
+     - -15.25 ns
+     - +0.52 ns (global route)
+     - 3,249
+     -
+     - 122,628
+     - 6.74 mm2
