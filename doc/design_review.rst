@@ -8,7 +8,10 @@ or run that covers it. Rows R12 to R14 come from a second review of the plan.
 Row R15 comes from the first global route and the first detailed route, and
 rows R16 and R17 from working the two changes that R15 names through the
 cycle budget and the pipeline's stalls. Row R18 comes from working the
-reorganization that run 020 names through the pool's bank map. The status column says what has run
+reorganization that run 020 names through the pool's bank map, and rows R19
+and R20 from a review of the planned change "Each frame in one half of the
+bank ring" by a reviewer who had no part in it, from the requirements and
+the specification alone. The status column says what has run
 so far and what it showed.
 
 .. list-table::
@@ -236,3 +239,29 @@ so far and what it showed.
        Run 021 measures the flows across the band's hot cut that a change
        has to remove.
      - closed, change not made
+   * - R19
+     - low
+     - The planned pool change said that during a stall only the three busy
+       places of the current frame take no write. A stall that holds the
+       second cycle of a fine slot (port 0 of all six current-frame banks
+       reads rows 12 to 17) keeps every current-frame bank busy on port 0
+       for the whole stall, so a check written from the text would fail on
+       about half of all stalls.
+     - The plan now says which cycle a stall holds and what each case
+       blocks. Nothing is lost and nothing deadlocks, since ``adv`` depends
+       only on the output.
+     - Not built. A bench check of port 0 during stalls is to come with the
+       RTL.
+     - open, plan fixed
+   * - R20
+     - low
+     - The planned pool change did not fix the order of the current frame's
+       fine and coarse writes on port 0. With coarse writes first, an input
+       row pair that makes a coarse row took up to 233 cycles for its 144
+       beats in the reviewer's cycle model, against 148 to 159 with fine
+       writes first, and the budget argument rests on the order.
+     - The plan fixes the order: read-backs, then fine writes, then coarse
+       writes.
+     - Not built. The workload run's ``FIGURE frame_cycles`` and a bench
+       check of the order are to come with the RTL.
+     - open, plan fixed

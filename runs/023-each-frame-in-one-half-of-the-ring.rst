@@ -58,10 +58,13 @@ Results
 
 At the same outline and 3,000 fewer cells, the overflow fell to a quarter.
 The gradient array still stood at the band's west end with its products
-running east to the accumulators (624 of its nets at x = 810 um), which is
-now the largest flow left in the west half, and the lanes beside the flow
-SRAM at the east end filled that narrow part of the band to 113.7%. Both are
-placements of the unchanged pipeline, for later runs to work on.
+running east to the accumulators (624 of its nets at x = 810 um), and the
+lanes beside the flow SRAM at the east end filled that narrow part of the
+band to 113.7%. A second placement of the same netlist held the gradient
+array and the accumulators, with the cones of their 9,867 registers (46,456
+cells), in a region at x = 900 to 2,050 um. It was worse: the region stood at
+75% density, pushed both read paths and the decimator aside, and the worst
+cut rose to 2,884 nets at x = 2,010 um (140.1%), so it was not routed.
 
 What a design of it has to settle
 ---------------------------------
@@ -92,8 +95,7 @@ Outcome
 -------
 
 This is the smallest change found so far that removes most of the overflow
-at its cause, and it keeps the pipeline, the cycle budget and the area. It is
-the change to write into the specification, review and build next; runs 022
-and 023 together suggest that moving the gradient array beside the
-accumulators, and the lanes off the narrow east end, would take most of
-what remains.
+at its cause, and it keeps the pipeline, the cycle budget and the area. It
+was written up as a planned change ("Each frame in one half of the bank
+ring"), reviewed by a reviewer who had no part in it (design review R19 and
+R20, both low and folded into the plan), and is the change to build next.
