@@ -9,10 +9,9 @@ Row R15 comes from the first global route and the first detailed route, and
 rows R16 and R17 from working the two changes that R15 names through the
 cycle budget and the pipeline's stalls. Row R18 comes from working the
 reorganization that run 020 names through the pool's bank map, and rows R19
-and R20 from a review of the planned change "Each frame in one half of the
-bank ring" by a reviewer who had no part in it, from the requirements and
-the specification alone. The status column says what has run
-so far and what it showed.
+and R20 from an independent review of the planned change "Each frame in one
+half of the bank ring", made from the requirements and the specification
+alone. The status column says what has run so far and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +257,7 @@ so far and what it showed.
      - The planned pool change did not fix the order of the current frame's
        fine and coarse writes on port 0. With coarse writes first, an input
        row pair that makes a coarse row took up to 233 cycles for its 144
-       beats in the reviewer's cycle model, against 148 to 159 with fine
+       beats in the review's cycle model, against 148 to 159 with fine
        writes first, and the budget argument rests on the order.
      - The plan fixes the order: read-backs, then fine writes, then coarse
        writes.

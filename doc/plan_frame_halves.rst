@@ -6,9 +6,9 @@ rows can be routed. It is not built yet. Until its RTL has passed the bench,
 mutants, coverage and equivalence, the specification describes the present
 pool, and this document describes only what changes. Ports, registers,
 arithmetic, output order, the pipeline from the window bus on, and the
-model stay as they are. A reviewer who had no part in the plan worked it
-through from the requirements and the specification; what that showed is in
-the design review (R19, R20) and is folded in below.
+model stay as they are. The plan was reviewed independently from the
+requirements and the specification, and what the review showed is in the
+design review (R19, R20) and is folded in below.
 
 Why
 ---

@@ -70,10 +70,10 @@ um), 8% fewer than the nets counted. The timing-driven global placement
 does add those trees (9,861 inverters and 456 buffers before it, 22,437 and
 6,454 after), but a long net with repeaters crosses a cut once.
 
-The previous-frame half of the window bus, which the closure plan names as a
-bus that could be halved, carries 21 nets across this cut (``win_prv`` to
-the gradient array's frame sums); halving it would save at most about 20
-nets here, so it was not tried.
+The previous-frame half of the window bus sends four columns each cycle
+where two are new, so it could be halved. It carries 21 nets across this cut
+(``win_prv`` to the gradient array's frame sums), so halving it would save
+at most about 20 nets here, and it was not tried.
 
 Placements
 ----------

@@ -97,5 +97,5 @@ Outcome
 This is the smallest change found so far that removes most of the overflow
 at its cause, and it keeps the pipeline, the cycle budget and the area. It
 was written up as a planned change ("Each frame in one half of the bank
-ring"), reviewed by a reviewer who had no part in it (design review R19 and
-R20, both low and folded into the plan), and is the change to build next.
+ring"), reviewed independently (design review R19 and R20, both low and
+folded into the plan), and is the change to build next.
