@@ -55,6 +55,12 @@ Results
    * - Setup WNS at global route (ss)
      - -1.28 ns
      - -0.58 ns
+   * - Router violations after its first pass
+     - 41,053
+     - 201
+   * - Nets over the antenna ratio before repair
+     - 1,556
+     - 32
 
 At the same outline and 3,000 fewer cells, the overflow fell to a quarter.
 The gradient array still stood at the band's west end with its products
@@ -64,7 +70,19 @@ band to 113.7%. A second placement of the same netlist held the gradient
 array and the accumulators, with the cones of their 9,867 registers (46,456
 cells), in a region at x = 900 to 2,050 um. It was worse: the region stood at
 75% density, pushed both read paths and the decimator aside, and the worst
-cut rose to 2,884 nets at x = 2,010 um (140.1%), so it was not routed.
+cut rose to 2,884 nets at x = 2,010 um (140.1%), so it was not routed. A
+third placement lifted the flow SRAM to 80 um above the south row, as
+revision B does: the cut beside it fell from 113.7% to 95.9%, but global
+route overflowed by 5,415 tracks, more than with the SRAM where it stands,
+so it was not routed either.
+
+The trial with the flow SRAM in place was then routed in full on 8 threads.
+The router's first pass stopped with 201 violations (181 of them shorts,
+90 on met2) once the count no longer fell. Its report puts them at the band's south edge over
+the south row's east column, 74 of them within x = 2,963 to 2,978 um and y =
+707 to 721 um, marked "more nets than tracks", and 21 other small places.
+The band's west half, where the present design leaves tens of thousands,
+routed clean. 32 nets broke the antenna ratio before the flow's repair.
 
 What a design of it has to settle
 ---------------------------------

@@ -271,3 +271,13 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      -
      - 122,628
      - 6.74 mm2
+   * - 023
+     - on ``ba5de7d``
+     - detailed route of the same trial, first pass
+     -
+     -
+     -
+     - 3,249
+     - 201
+     - 122,628
+     - 6.74 mm2
