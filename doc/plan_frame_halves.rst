@@ -168,6 +168,28 @@ The warped fetch keeps its five advancing cycles, so at most one register
 stage can be added on the window bus between the selects and the gradient
 array.
 
+Units that change
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``ofe_decimator``
+     - Bank and address of each write and read-back from its frame's half
+       and the six-place map; write queues of four entries
+   * - ``ofe_sched``
+     - The first place of each frame's read window for every slot
+   * - ``ofe_linebuf``
+     - Addresses and port-0 reads in both cycles of a slot, two rotators
+       over six places, 15 held words, the row ports of the table above,
+       and the port-0 order of read-backs, fine writes and coarse writes
+
+The row clamp, the windows, the column and row selects, the warped fetch,
+the read-back registers and everything downstream of the window bus stay as
+they are.
+
 What the RTL has to show
 ------------------------
 
