@@ -18,8 +18,8 @@ bank's words run to one read path, and its rotator, windows and selects
 cross the band's west half. At the hottest cut 1,398 of 2,333 nets span more
 than 200 um, and global route overflows by 12,646 tracks (run 021). A
 structural trial of this plan, with the present pipeline, overflowed by
-3,249 tracks at the same outline, with 3,000 fewer cells, and the router's
-first pass left 201 violations, against 41,053 (run 023).
+3,249 tracks at the same outline, with 3,000 fewer cells, and its route
+stage ended with 30 violations, against 41,053 (run 023).
 
 Bank map
 --------

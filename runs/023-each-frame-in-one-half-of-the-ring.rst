@@ -58,9 +58,9 @@ Results
    * - Router violations after its first pass
      - 41,053
      - 201
-   * - Nets over the antenna ratio before repair
-     - 1,556
-     - 32
+   * - Router violations and antenna nets after the route stage
+     - 41,053 and 1,556
+     - 30 and 1
 
 At the same outline and 3,000 fewer cells, the overflow fell to a quarter.
 The gradient array still stood at the band's west end with its products
@@ -78,11 +78,17 @@ so it was not routed either.
 
 The trial with the flow SRAM in place was then routed in full on 8 threads.
 The router's first pass stopped with 201 violations (181 of them shorts,
-90 on met2) once the count no longer fell. Its report puts them at the band's south edge over
-the south row's east column, 74 of them within x = 2,963 to 2,978 um and y =
-707 to 721 um, marked "more nets than tracks", and 21 other small places.
-The band's west half, where the present design leaves tens of thousands,
-routed clean. 32 nets broke the antenna ratio before the flow's repair.
+90 on met2) once the count no longer fell. Its report puts them at the
+band's south edge over the south row's east column, 74 of them within x =
+2,963 to 2,978 um and y = 707 to 721 um, marked "more nets than tracks", and
+the rest in 25 other small places. The band's west half, where the present
+design leaves tens of thousands, routed clean. 32 nets broke the antenna
+ratio before the flow's repair. After that repair and the router's further
+rounds the route stage ended with 30 violations (29 shorts, 13 of them within
+x = 2,968 to 2,973 um at the band's south edge, the rest in 11 other small
+places nearby) and one net over the antenna ratio. Extraction then refused
+the layout for its 42 faults, nets that touch other nets, so the trial has
+no routed timing.
 
 What a design of it has to settle
 ---------------------------------

@@ -273,11 +273,11 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      - 6.74 mm2
    * - 023
      - on ``ba5de7d``
-     - detailed route of the same trial, first pass
+     - detailed route of the same trial, route stage
      -
      -
      -
      - 3,249
-     - 201
+     - 30
      - 122,628
      - 6.74 mm2
