@@ -1,14 +1,6 @@
 # Fold the clock tree's copies of clock gates back into their originals
-#
-# Sourced by placed_netlist.tcl before it writes the netlist for the
-# equivalence checker. The tree builder names a copy clone_N_ORIGINAL, with
-# the original's dots as underscores. A copy is folded only when each of its
-# inputs (CLK, GATE, SCE) reaches the same driver with the same polarity as
-# the original's, through buffers and inverters alone; its loads then move to
-# the original's output and the copy is removed. Any other copy stops the
-# script, so the proof never covers a netlist whose copies differ from their
-# gates.
 
+# Follow a net back through buffers and inverters to its driver
 proc merge_root {net} {
   set inverted 0
   for {set depth 0} {$depth < 100} {incr depth} {
@@ -45,6 +37,7 @@ proc merge_pin_net {inst pin} {
   return NULL
 }
 
+# Pair each copy (clone_N_ORIGINAL, dots as underscores) with its original
 set merge_block [ord::get_db_block]
 set merge_gates [dict create]
 set merge_copies {}
@@ -58,6 +51,8 @@ foreach inst [$merge_block getInsts] {
   }
 }
 
+# Fold a copy only when its CLK, GATE and SCE reach the original's drivers with
+# the same polarity, so that the proof never covers a copy that gates otherwise
 set merge_count 0
 foreach copy $merge_copies {
   lassign $copy inst original
