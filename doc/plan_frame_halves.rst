@@ -90,7 +90,7 @@ place three reads and the others two.
 .. list-table::
    :header-rows: 1
 
-   * - Place ``L`` of its half
+   * - Place ``L``, counted from the slot's first place
      - Port 1, first cycle
      - Port 1, second cycle
      - Port 0, first cycle
