@@ -30,13 +30,6 @@ proc merge_root {net} {
   error "merge_gate_copies: no driver within 100 buffers of [$net getName]"
 }
 
-proc merge_pin_net {inst pin} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] eq $pin} { return [$iterm getNet] }
-  }
-  return NULL
-}
-
 # Pair each copy (clone_N_ORIGINAL, dots as underscores) with its original
 set merge_block [ord::get_db_block]
 set merge_gates [dict create]
@@ -64,8 +57,8 @@ foreach copy $merge_copies {
     error "merge_gate_copies: [$inst getName] is not the same kind of cell as [$gate getName]"
   }
   foreach pin {CLK GATE SCE} {
-    set copy_net [merge_pin_net $inst $pin]
-    set gate_net [merge_pin_net $gate $pin]
+    set copy_net [[$inst findITerm $pin] getNet]
+    set gate_net [[$gate findITerm $pin] getNet]
     if {$copy_net eq "NULL" || $gate_net eq "NULL"} {
       error "merge_gate_copies: pin $pin of [$inst getName] or [$gate getName] is open"
     }
@@ -75,8 +68,8 @@ foreach copy $merge_copies {
       error "merge_gate_copies: pin $pin of [$inst getName] reaches $copy_root, but [$gate getName] reaches $gate_root"
     }
   }
-  set copy_out [merge_pin_net $inst GCLK]
-  set gate_out [merge_pin_net $gate GCLK]
+  set copy_out [[$inst findITerm GCLK] getNet]
+  set gate_out [[$gate findITerm GCLK] getNet]
   foreach iterm [$copy_out getITerms] {
     if {[$iterm getInst] eq $inst} continue
     $iterm disconnect
