@@ -145,7 +145,8 @@ module ofe #(
   logic [6:0]  issue_word;
   logic [4:0]  issue_cur_slot;
   logic [4:0]  issue_prv_slot;
-  logic [3:0]  issue_bank;
+  logic [2:0]  issue_cur_place;
+  logic [2:0]  issue_prv_place;
   logic        issue_pair;
   logic [9:0]  issue_row;
   logic [8:0]  issue_col;
@@ -194,7 +195,8 @@ module ofe #(
     .issue_word      (issue_word),
     .issue_cur_slot  (issue_cur_slot),
     .issue_prv_slot  (issue_prv_slot),
-    .issue_bank      (issue_bank),
+    .issue_cur_place (issue_cur_place),
+    .issue_prv_place (issue_prv_place),
     .issue_pair      (issue_pair),
     .issue_row       (issue_row),
     .issue_col       (issue_col),
@@ -276,7 +278,8 @@ module ofe #(
     .issue_word     (issue_word),
     .issue_cur_slot (issue_cur_slot),
     .issue_prv_slot (issue_prv_slot),
-    .issue_bank     (issue_bank),
+    .issue_cur_place(issue_cur_place),
+    .issue_prv_place(issue_prv_place),
     .issue_pair     (issue_pair),
     .issue_row      (issue_row),
     .issue_col      (issue_col),

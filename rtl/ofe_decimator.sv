@@ -198,24 +198,24 @@ module ofe_decimator (
   logic [7:0]  beat       [2];
   logic [12:0] row_number [2];
   logic [4:0]  row_slot   [2];
-  logic [3:0]  row_bank   [2];
+  logic [2:0]  row_place  [2];
   logic [3:0]  coarse_slot [2];
-  logic [3:0]  coarse_bank [2];
-  logic [3:0]  word_bank  [2];
-  logic [2:0]  word_line  [2];
-  logic [3:0]  coarse_word_bank [2];
+  logic [2:0]  coarse_place [2];
+  logic [2:0]  word_place [2];
+  logic [3:0]  word_line  [2];
+  logic [2:0]  coarse_word_place [2];
   logic [2:0]  coarse_word_line [2];
   logic [15:0] fine_half  [2];
   logic [15:0] coarse_half [2];
 
-  // Request queues, two entries per channel
-  logic [3:0]  queue_bank    [6][2];
-  logic [8:0]  queue_address [6][2];
-  logic [31:0] queue_data    [4][2];
-  logic        queue_last    [4][2];
-  logic [5:0]  queue_write;
-  logic [5:0]  queue_read;
-  logic [1:0]  queue_count [6];
+  // Request queues, four entries per channel, so that a word can wait for its bank to leave the read side's busy places
+  logic [3:0]  queue_bank    [6][4];
+  logic [8:0]  queue_address [6][4];
+  logic [31:0] queue_data    [4][4];
+  logic        queue_last    [4][4];
+  logic [1:0]  queue_write [6];
+  logic [1:0]  queue_read  [6];
+  logic [2:0]  queue_count [6];
   logic [5:0]  push;
   logic [3:0]  push_bank    [6];
   logic [8:0]  push_address [6];
@@ -224,7 +224,7 @@ module ofe_decimator (
 
   always_comb begin
     for (int c = 0; c < 6; c++) begin
-      pool_request[c] = (queue_count[c] != 2'd0);
+      pool_request[c] = (queue_count[c] != 3'd0);
       pool_bank[c]    = queue_bank[c][queue_read[c]];
       pool_address[c] = queue_address[c][queue_read[c]];
     end
@@ -240,14 +240,19 @@ module ofe_decimator (
   logic [2:0]  readback_count [2];
   logic [2:0]  readback_credit [2];
   logic [6:0]  readback_words [2];
-  logic [3:0]  readback_word_bank [2];
-  logic [2:0]  readback_word_line [2];
+  logic [2:0]  readback_word_place [2];
+  logic [3:0]  readback_word_line [2];
   logic [1:0]  consume;
 
-  function automatic logic [3:0] add_bank(input logic [3:0] a, input logic [3:0] b);
-    logic [4:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return (sum >= 5'd12) ? sum[3:0] - 4'd12 : sum[3:0];
+  // Each frame's rows lie in its half of the bank ring: the current frame's places 0 to 5 are banks 3 to 8, the
+  // previous frame's are banks 9, 10, 11, 0, 1 and 2
+  function automatic logic [3:0] place_bank(input int f, input logic [2:0] a, input logic [2:0] b);
+    logic [3:0] sum;
+    logic [3:0] bank;
+    sum  = {1'b0, a} + {1'b0, b};
+    sum  = (sum >= 4'd6) ? sum - 4'd6 : sum;
+    bank = (f == 0) ? sum + 4'd3 : sum + 4'd9;
+    return (bank >= 4'd12) ? bank - 4'd12 : bank;
   endfunction
 
   function automatic logic [7:0] average(input logic [7:0] a, input logic [7:0] b, input logic [7:0] c, input logic [7:0] d);
@@ -273,8 +278,7 @@ module ofe_decimator (
       logic [7:0] pixel_low;
       logic [7:0] pixel_high;
       logic [4:0] rb_slot;
-      logic [3:0] rb_bank;
-      logic [8:0] fine_base;
+      logic [2:0] rb_place;
       logic [8:0] coarse_base;
       logic [8:0] rb_base;
 
@@ -292,36 +296,35 @@ module ofe_decimator (
       row_end[f]     = (beat[f] == last_beat);
       coarse_push[f] = need_readback && (beat[f][1] || row_end[f]);
       pop[f]         = (buffer_count[f] != 2'd0)
-                     && (!odd_beat || queue_count[FINE + f] != 2'd2)
+                     && (!odd_beat || queue_count[FINE + f] != 3'd4)
                      && (!need_readback || readback_count[f] != 3'd0)
-                     && (!coarse_push[f] || queue_count[COARSE + f] != 2'd2);
+                     && (!coarse_push[f] || queue_count[COARSE + f] != 3'd4);
       consume[f]     = pop[f] && need_readback;
 
-      // Pool addresses: base + slot * words per bank + word / 12
-      fine_base   = (f == 0) ? 9'd0 : 9'd156;
-      coarse_base = (f == 0) ? 9'd288 : 9'd330;
+      // Pool addresses: base + slot * words per bank + word / 6, fine rows from address 0 in both halves
+      coarse_base = (f == 0) ? 9'd312 : 9'd264;
       rb_slot     = (row_slot[f] == 5'd0) ? ((f == 0) ? 5'd25 : 5'd21) : row_slot[f] - 5'd1;
-      rb_bank     = (row_bank[f] == 4'd0) ? 4'd11 : row_bank[f] - 4'd1;
-      rb_base     = fine_base + {2'b0, rb_slot, 2'b0} + {3'b0, rb_slot, 1'b0};
+      rb_place    = (row_place[f] == 3'd0) ? 3'd5 : row_place[f] - 3'd1;
+      rb_base     = {1'b0, rb_slot, 3'b0} + {2'b0, rb_slot, 2'b0};
 
       push[FINE + f]         = pop[f] && odd_beat;
-      push_bank[FINE + f]    = add_bank(row_bank[f], word_bank[f]);
-      push_address[FINE + f] = fine_base + {2'b0, row_slot[f], 2'b0} + {3'b0, row_slot[f], 1'b0} + {6'b0, word_line[f]};
+      push_bank[FINE + f]    = place_bank(f, row_place[f], word_place[f]);
+      push_address[FINE + f] = {1'b0, row_slot[f], 3'b0} + {2'b0, row_slot[f], 2'b0} + {5'b0, word_line[f]};
       push_data[FINE + f]    = fine_word[f];
       push_last[FINE + f]    = row_end[f];
 
       push[COARSE + f]         = pop[f] && coarse_push[f];
-      push_bank[COARSE + f]    = add_bank(coarse_bank[f], coarse_word_bank[f]);
-      push_address[COARSE + f] = coarse_base + {4'b0, coarse_slot[f], 1'b0} + {5'b0, coarse_slot[f]} + {6'b0, coarse_word_line[f]};
+      push_bank[COARSE + f]    = place_bank(f, coarse_place[f], coarse_word_place[f]);
+      push_address[COARSE + f] = coarse_base + {3'b0, coarse_slot[f], 2'b0} + {4'b0, coarse_slot[f], 1'b0} + {6'b0, coarse_word_line[f]};
       push_data[COARSE + f]    = beat[f][1] ? {coarse_pair[f], coarse_half[f]} : {16'h0000, coarse_pair[f]};
       push_last[COARSE + f]    = row_end[f];
 
       // Read back the even row ahead of the odd row's beats
       readback_issue[f]          = odd_row && (readback_words[f] != fine_words)
-                                 && (readback_credit[f] != 3'd4) && (queue_count[READBACK + f] != 2'd2);
+                                 && (readback_credit[f] != 3'd4) && (queue_count[READBACK + f] != 3'd4);
       push[READBACK + f]         = readback_issue[f];
-      push_bank[READBACK + f]    = add_bank(rb_bank, readback_word_bank[f]);
-      push_address[READBACK + f] = rb_base + {6'b0, readback_word_line[f]};
+      push_bank[READBACK + f]    = place_bank(f, rb_place, readback_word_place[f]);
+      push_address[READBACK + f] = rb_base + {5'b0, readback_word_line[f]};
     end
   end
 
@@ -332,12 +335,12 @@ module ofe_decimator (
         beat[f]             <= '0;
         row_number[f]       <= '0;
         row_slot[f]         <= '0;
-        row_bank[f]         <= (f == 0) ? 4'd0 : 4'd6;
+        row_place[f]        <= '0;
         coarse_slot[f]      <= '0;
-        coarse_bank[f]      <= (f == 0) ? 4'd0 : 4'd6;
-        word_bank[f]        <= '0;
+        coarse_place[f]     <= '0;
+        word_place[f]       <= '0;
         word_line[f]        <= '0;
-        coarse_word_bank[f] <= '0;
+        coarse_word_place[f] <= '0;
         coarse_word_line[f] <= '0;
         fine_half[f]        <= '0;
         coarse_half[f]      <= '0;
@@ -346,7 +349,7 @@ module ofe_decimator (
         readback_count[f]   <= '0;
         readback_credit[f]  <= '0;
         readback_words[f]   <= '0;
-        readback_word_bank[f] <= '0;
+        readback_word_place[f] <= '0;
         readback_word_line[f] <= '0;
       end
     end else begin
@@ -356,17 +359,17 @@ module ofe_decimator (
           if (!beat[f][0]) begin
             fine_half[f] <= fine_word[f][31:16];
           end else begin
-            word_bank[f] <= (word_bank[f] == 4'd11) ? 4'd0 : word_bank[f] + 4'd1;
-            if (word_bank[f] == 4'd11) begin
-              word_line[f] <= word_line[f] + 3'd1;
+            word_place[f] <= (word_place[f] == 3'd5) ? 3'd0 : word_place[f] + 3'd1;
+            if (word_place[f] == 3'd5) begin
+              word_line[f] <= word_line[f] + 4'd1;
             end
           end
           if (beat[f][0] && row_number[f][0] && !beat[f][1]) begin
             coarse_half[f] <= coarse_pair[f];
           end
           if (coarse_push[f] && beat[f][1]) begin
-            coarse_word_bank[f] <= (coarse_word_bank[f] == 4'd11) ? 4'd0 : coarse_word_bank[f] + 4'd1;
-            if (coarse_word_bank[f] == 4'd11) begin
+            coarse_word_place[f] <= (coarse_word_place[f] == 3'd5) ? 3'd0 : coarse_word_place[f] + 3'd1;
+            if (coarse_word_place[f] == 3'd5) begin
               coarse_word_line[f] <= coarse_word_line[f] + 3'd1;
             end
           end
@@ -376,14 +379,14 @@ module ofe_decimator (
             beat[f]             <= '0;
             row_number[f]       <= row_number[f] + 13'd1;
             row_slot[f]         <= (row_slot[f] == ((f == 0) ? 5'd25 : 5'd21)) ? 5'd0 : row_slot[f] + 5'd1;
-            row_bank[f]         <= (row_bank[f] == 4'd11) ? 4'd0 : row_bank[f] + 4'd1;
-            word_bank[f]        <= '0;
+            row_place[f]        <= (row_place[f] == 3'd5) ? 3'd0 : row_place[f] + 3'd1;
+            word_place[f]       <= '0;
             word_line[f]        <= '0;
-            coarse_word_bank[f] <= '0;
+            coarse_word_place[f] <= '0;
             coarse_word_line[f] <= '0;
             if (row_number[f][0]) begin
-              coarse_slot[f] <= (coarse_slot[f] == 4'd13) ? 4'd0 : coarse_slot[f] + 4'd1;
-              coarse_bank[f] <= (coarse_bank[f] == 4'd11) ? 4'd0 : coarse_bank[f] + 4'd1;
+              coarse_slot[f]  <= (coarse_slot[f] == 4'd13) ? 4'd0 : coarse_slot[f] + 4'd1;
+              coarse_place[f] <= (coarse_place[f] == 3'd5) ? 3'd0 : coarse_place[f] + 3'd1;
             end
           end
         end
@@ -401,14 +404,14 @@ module ofe_decimator (
 
         if (readback_issue[f]) begin
           readback_words[f]     <= readback_words[f] + 7'd1;
-          readback_word_bank[f] <= (readback_word_bank[f] == 4'd11) ? 4'd0 : readback_word_bank[f] + 4'd1;
-          if (readback_word_bank[f] == 4'd11) begin
-            readback_word_line[f] <= readback_word_line[f] + 3'd1;
+          readback_word_place[f] <= (readback_word_place[f] == 3'd5) ? 3'd0 : readback_word_place[f] + 3'd1;
+          if (readback_word_place[f] == 3'd5) begin
+            readback_word_line[f] <= readback_word_line[f] + 4'd1;
           end
         end
         if (pop[f] && row_end[f]) begin
           readback_words[f]     <= '0;
-          readback_word_bank[f] <= '0;
+          readback_word_place[f] <= '0;
           readback_word_line[f] <= '0;
         end
       end
@@ -418,13 +421,13 @@ module ofe_decimator (
   // Queue the pool requests and count complete rows
   always_ff @(posedge clk) begin
     if (reset || job_start) begin
-      queue_write     <= '0;
-      queue_read      <= '0;
       fine_rows_cur   <= '0;
       fine_rows_prv   <= '0;
       coarse_rows_cur <= '0;
       coarse_rows_prv <= '0;
       for (int c = 0; c < 6; c++) begin
+        queue_write[c] <= '0;
+        queue_read[c]  <= '0;
         queue_count[c] <= '0;
       end
     end else begin
@@ -432,12 +435,12 @@ module ofe_decimator (
         if (push[c]) begin
           queue_bank[c][queue_write[c]]    <= push_bank[c];
           queue_address[c][queue_write[c]] <= push_address[c];
-          queue_write[c]                   <= !queue_write[c];
+          queue_write[c]                   <= queue_write[c] + 2'd1;
         end
         if (pool_grant[c]) begin
-          queue_read[c] <= !queue_read[c];
+          queue_read[c] <= queue_read[c] + 2'd1;
         end
-        queue_count[c] <= queue_count[c] + {1'b0, push[c]} - {1'b0, pool_grant[c]};
+        queue_count[c] <= queue_count[c] + {2'b0, push[c]} - {2'b0, pool_grant[c]};
       end
       for (int c = 0; c < 4; c++) begin
         if (push[c]) begin

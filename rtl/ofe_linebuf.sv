@@ -12,7 +12,8 @@ module ofe_linebuf (
   input  logic [6:0]       issue_word,
   input  logic [4:0]       issue_cur_slot,
   input  logic [4:0]       issue_prv_slot,
-  input  logic [3:0]       issue_bank,
+  input  logic [2:0]       issue_cur_place,
+  input  logic [2:0]       issue_prv_place,
   input  logic             issue_pair,
   input  logic [9:0]       issue_row,
   input  logic [8:0]       issue_col,
@@ -46,9 +47,19 @@ module ofe_linebuf (
 );
 
   localparam int BANKS     = 12;
+  localparam int PLACES    = 6;
   localparam int CUR_ROWS  = 21;
   localparam int PRV_ROWS  = 13;
   localparam int WIN_ROWS  = 13;
+
+  // The previous frame's rows lie in banks 9, 10, 11, 0, 1 and 2 and the current frame's in banks 3 to 8, in ring order
+  function automatic bit previous_half(input int bank);
+    return bank >= 9 || bank <= 2;
+  endfunction
+
+  function automatic int ring_bank(input bit previous, input int position);
+    return previous ? (position + 9) % BANKS : position + 3;
+  endfunction
 
   logic gated_clk;
 
@@ -59,63 +70,63 @@ module ofe_linebuf (
     .gated_clk  (gated_clk)
   );
 
-  function automatic logic [3:0] rotate(input int index, input logic [3:0] first);
-    logic [4:0] sum;
-    sum = 5'(index) + {1'b0, first};
-    return (sum >= 5'd12) ? sum[3:0] - 4'd12 : sum[3:0];
+  function automatic logic [2:0] add_place(input logic [2:0] a, input logic [2:0] b);
+    logic [3:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return (sum >= 4'd6) ? 3'(sum - 4'd6) : sum[2:0];
   endfunction
 
-  // Address of one row port: base + slot * words per bank + word / 12
+  // Address of one row port: base + slot * words per bank + word / 6
   function automatic logic [8:0] row_address(input logic level, input logic previous, input logic [4:0] first_slot,
-                                             input logic [4:0] index, input logic [2:0] line);
+                                             input logic [4:0] index, input logic [3:0] line);
     logic [5:0] slot;
     logic [5:0] slots;
     logic [8:0] base;
     slots = level ? 6'd14 : (previous ? 6'd22 : 6'd26);
-    base  = level ? (previous ? 9'd330 : 9'd288) : (previous ? 9'd156 : 9'd0);
+    base  = level ? (previous ? 9'd264 : 9'd312) : 9'd0;
     slot  = {1'b0, first_slot} + {1'b0, index};
     if (slot >= slots) begin
       slot = slot - slots;
     end
-    if (slot >= slots) begin
-      slot = slot - slots;
-    end
     if (level) begin
-      return base + {2'b0, slot, 1'b0} + {3'b0, slot} + {6'b0, line};
+      return base + {1'b0, slot, 2'b0} + {2'b0, slot, 1'b0} + {5'b0, line};
     end
-    return base + {1'b0, slot, 2'b0} + {2'b0, slot, 1'b0} + {6'b0, line};
+    return {slot, 3'b0} + {1'b0, slot, 2'b0} + {5'b0, line};
   endfunction
 
-  // Stage 1: the slot's line in the banks and the bank of its first row port
+  // Stage 1: the slot's line in the banks and the place of each frame's first row port
   logic       t1_read;
   logic       t1_phase;
   logic       t1_level;
-  logic [3:0] t1_first_bank;
+  logic [2:0] t1_cur_first;
+  logic [2:0] t1_prv_first;
   logic [4:0] t1_cur_slot;
   logic [4:0] t1_prv_slot;
-  logic [2:0] t1_line;
-  logic [2:0] word_line;
-  logic [3:0] word_bank;
+  logic [3:0] t1_line;
+  logic [3:0] word_line;
+  logic [2:0] word_place;
 
   always_comb begin
-    word_line = 3'd0;
-    for (int line = 1; line < 6; line++) begin
-      if (issue_word >= 7'(12 * line)) begin
-        word_line = 3'(line);
+    word_line = 4'd0;
+    for (int line = 1; line < 12; line++) begin
+      if (issue_word >= 7'(PLACES * line)) begin
+        word_line = 4'(line);
       end
     end
-    word_bank = 4'(issue_word - 7'(12 * word_line));
+    word_place = 3'(issue_word - 7'(PLACES * word_line));
   end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      t1_read       <= 1'b0;
-      t1_phase      <= 1'b0;
-      t1_first_bank <= '0;
+      t1_read      <= 1'b0;
+      t1_phase     <= 1'b0;
+      t1_cur_first <= '0;
+      t1_prv_first <= '0;
     end else begin
-      t1_read       <= issue_read;
-      t1_phase      <= issue_phase;
-      t1_first_bank <= rotate(int'(word_bank), issue_bank);
+      t1_read      <= issue_read;
+      t1_phase     <= issue_phase;
+      t1_cur_first <= add_place(word_place, issue_cur_place);
+      t1_prv_first <= add_place(word_place, issue_prv_place);
     end
     t1_level    <= issue_level;
     t1_cur_slot <= issue_cur_slot;
@@ -124,10 +135,13 @@ module ofe_linebuf (
   end
 
   // Stage 2: the address of the row port that each bank serves
-  // Bank L places after the first bank reads current row L on port 1 in phase 0, previous row (L + 2) mod 12 (row 12 for L = 10) on port 1 in phase 1, and current row L + 12 (previous row 0 for L = 10) on port 0 in phase 1.
+  // A bank L places after its frame's first place reads row L of its frame's window on port 1 in the first cycle and row
+  // L + 6 in the second. On port 0, a current-frame bank reads fine row L + 18 (L < 3) in the first cycle and fine row
+  // L + 12 in the second; on coarse rows, and in the previous frame's banks, place 0 reads row 12 in the second cycle.
   logic       t2_read;
   logic       t2_phase;
-  logic [3:0] t2_first_bank;
+  logic [2:0] t2_cur_first;
+  logic [2:0] t2_prv_first;
   logic [8:0] t2_address      [BANKS];
   logic [BANKS-1:0] t2_port0_read;
   logic [8:0] t2_port0_address [BANKS];
@@ -135,11 +149,24 @@ module ofe_linebuf (
   logic [8:0] held_address      [BANKS];
   logic [BANKS-1:0] held_port0_read;
   logic [8:0] held_port0_address [BANKS];
-  logic [3:0] bank_place [BANKS];
+  logic [2:0] bank_place [BANKS];
+  logic [BANKS-1:0] bank_port0_read;
+  logic [4:0] bank_port0_row [BANKS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_place[bank] = (4'(bank) >= t1_first_bank) ? 4'(bank) - t1_first_bank : 4'(bank) + 4'd12 - t1_first_bank;
+      logic [2:0] position;
+      logic [2:0] first;
+      position         = 3'(previous_half(bank) ? (bank + 3) % BANKS : bank - 3);
+      first            = previous_half(bank) ? t1_prv_first : t1_cur_first;
+      bank_place[bank] = (position >= first) ? position - first : position + 3'd6 - first;
+      if (!previous_half(bank) && !t1_level) begin
+        bank_port0_read[bank] = t1_phase || (bank_place[bank] < 3'd3);
+        bank_port0_row[bank]  = {2'b0, bank_place[bank]} + (t1_phase ? 5'd12 : 5'd18);
+      end else begin
+        bank_port0_read[bank] = t1_phase && (bank_place[bank] == 3'd0);
+        bank_port0_row[bank]  = 5'd12;
+      end
     end
   end
 
@@ -147,37 +174,28 @@ module ofe_linebuf (
     if (reset) begin
       t2_read         <= 1'b0;
       t2_phase        <= 1'b0;
-      t2_first_bank   <= '0;
+      t2_cur_first    <= '0;
+      t2_prv_first    <= '0;
       t2_port0_read   <= '0;
       held_read       <= 1'b0;
       held_port0_read <= '0;
     end else begin
       t2_read         <= t1_read;
       t2_phase        <= t1_phase;
-      t2_first_bank   <= t1_first_bank;
+      t2_cur_first    <= t1_cur_first;
+      t2_prv_first    <= t1_prv_first;
       held_read       <= t2_read;
       held_port0_read <= t2_port0_read;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        t2_port0_read[bank] <= t1_read && t1_phase && (bank_place[bank] <= 4'd8 || bank_place[bank] == 4'd10);
-      end
+      t2_port0_read   <= {BANKS{t1_read}} & bank_port0_read;
     end
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [3:0] place;
-      logic [4:0] port1_row;
-      place = bank_place[bank];
-      if (!t1_phase) begin
-        port1_row = {1'b0, place};
-      end else if (place == 4'd10) begin
-        port1_row = 5'd12;
-      end else begin
-        port1_row = (place >= 4'd10) ? {1'b0, place} - 5'd10 : {1'b0, place} + 5'd2;
-      end
-      t2_address[bank] <= row_address(t1_level, t1_phase, t1_phase ? t1_prv_slot : t1_cur_slot, port1_row, t1_line);
-      if (place == 4'd10) begin
-        t2_port0_address[bank] <= row_address(t1_level, 1'b1, t1_prv_slot, 5'd0, t1_line);
-      end else begin
-        t2_port0_address[bank] <= row_address(t1_level, 1'b0, t1_cur_slot, {1'b0, place} + 5'd12, t1_line);
-      end
+      logic       previous;
+      logic [4:0] slot;
+      previous = previous_half(bank);
+      slot     = previous ? t1_prv_slot : t1_cur_slot;
+      t2_address[bank]         <= row_address(t1_level, previous, slot, {2'b0, bank_place[bank]} + (t1_phase ? 5'd6 : 5'd0),
+                                              t1_line);
+      t2_port0_address[bank]   <= row_address(t1_level, previous, slot, bank_port0_row[bank], t1_line);
       held_address[bank]       <= t2_address[bank];
       held_port0_address[bank] <= t2_port0_address[bank];
     end
@@ -204,10 +222,10 @@ module ofe_linebuf (
       port0_write_data[bank] = '0;
       found                  = read_need[bank];
 
-      // Serve read-backs first, then fine and coarse writes
-      for (int rank = 0; rank < 6; rank++) begin
+      // Serve read-backs first, then fine and coarse writes, each from the frame whose half holds the bank
+      for (int rank = 0; rank < 3; rank++) begin
         int channel;
-        channel = (rank + 4) % 6;
+        channel = 2 * ((rank + 2) % 3) + (previous_half(bank) ? 1 : 0);
         if (!found && pool_request[channel] && pool_bank[channel] == 4'(bank)) begin
           found                  = 1'b1;
           pool_grant[channel]    = 1'b1;
@@ -259,14 +277,14 @@ module ofe_linebuf (
     end
   end
 
-  // Bank numbers stop at 11, so the upper four codes read zero
+  // Each frame's read-backs come from the six banks of its half; other bank codes read zero
   always_comb begin
     for (int f = 0; f < 2; f++) begin
       readback_valid[f] = readback_arrived[f];
       readback_data[f]  = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (readback_bank[f] == 4'(bank)) begin
-          readback_data[f] = readback_capture[bank];
+      for (int position = 0; position < PLACES; position++) begin
+        if (readback_bank[f] == 4'(ring_bank(f == 1, position))) begin
+          readback_data[f] = readback_capture[ring_bank(f == 1, position)];
         end
       end
     end
@@ -275,10 +293,12 @@ module ofe_linebuf (
   // Stages 3 and 4: capture the read words
   logic        t3_read;
   logic        t3_phase;
-  logic [3:0]  t3_first_bank;
+  logic [2:0]  t3_cur_first;
+  logic [2:0]  t3_prv_first;
   logic        t4_read;
   logic        t4_phase;
-  logic [3:0]  t4_first_bank;
+  logic [2:0]  t4_cur_first;
+  logic [2:0]  t4_prv_first;
   logic [31:0] capture1 [BANKS];
   logic [31:0] capture0 [BANKS];
 
@@ -294,42 +314,59 @@ module ofe_linebuf (
       t4_read  <= t3_read;
       t4_phase <= t3_phase;
     end
-    t3_first_bank <= t2_first_bank;
-    t4_first_bank <= t3_first_bank;
+    t3_cur_first <= t2_cur_first;
+    t3_prv_first <= t2_prv_first;
+    t4_cur_first <= t3_cur_first;
+    t4_prv_first <= t3_prv_first;
     for (int bank = 0; bank < BANKS; bank++) begin
       capture1[bank] <= port1_data[bank];
       capture0[bank] <= port0_data[bank];
     end
   end
 
-  // Rotate each capture set once, in four steps, so that word p belongs to the row port at place p
-  logic [31:0] place1 [BANKS];
-  logic [31:0] place0 [BANKS];
+  // Rotate each half's capture sets in three steps, so that word L belongs to the row ports at place L of its frame
+  logic [31:0] cur_place1 [PLACES];
+  logic [31:0] cur_place0 [PLACES];
+  logic [31:0] prv_place1 [PLACES];
+  logic [31:0] prv_place0 [PLACES];
 
   always_comb begin
-    logic [31:0] step1 [BANKS];
-    logic [31:0] step0 [BANKS];
-    for (int place = 0; place < BANKS; place++) begin
-      place1[place] = capture1[place];
-      place0[place] = capture0[place];
+    logic [31:0] cur_step1 [PLACES];
+    logic [31:0] cur_step0 [PLACES];
+    logic [31:0] prv_step1 [PLACES];
+    logic [31:0] prv_step0 [PLACES];
+    for (int place = 0; place < PLACES; place++) begin
+      cur_place1[place] = capture1[ring_bank(1'b0, place)];
+      cur_place0[place] = capture0[ring_bank(1'b0, place)];
+      prv_place1[place] = capture1[ring_bank(1'b1, place)];
+      prv_place0[place] = capture0[ring_bank(1'b1, place)];
     end
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      for (int place = 0; place < BANKS; place++) begin
-        step1[place] = place1[place];
-        step0[place] = place0[place];
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      for (int place = 0; place < PLACES; place++) begin
+        cur_step1[place] = cur_place1[place];
+        cur_step0[place] = cur_place0[place];
+        prv_step1[place] = prv_place1[place];
+        prv_step0[place] = prv_place0[place];
       end
-      if (t4_first_bank[bit_index]) begin
-        for (int place = 0; place < BANKS; place++) begin
-          place1[place] = step1[(place + (1 << bit_index)) % BANKS];
-          place0[place] = step0[(place + (1 << bit_index)) % BANKS];
+      for (int place = 0; place < PLACES; place++) begin
+        if (t4_cur_first[bit_index]) begin
+          cur_place1[place] = cur_step1[(place + (1 << bit_index)) % PLACES];
+          cur_place0[place] = cur_step0[(place + (1 << bit_index)) % PLACES];
+        end
+        if (t4_prv_first[bit_index]) begin
+          prv_place1[place] = prv_step1[(place + (1 << bit_index)) % PLACES];
+          prv_place0[place] = prv_step0[(place + (1 << bit_index)) % PLACES];
         end
       end
     end
   end
 
-  // Hold the phase-0 words of port 1 until the load in phase 1
+  // Hold the first cycle's words until the load in the second: port 1 of both halves, and port 0 of the current
+  // frame's first three places, which read fine rows 18 to 20
   logic        hold_clk;
-  logic [31:0] hold [BANKS];
+  logic [31:0] cur_hold1 [PLACES];
+  logic [31:0] prv_hold1 [PLACES];
+  logic [31:0] cur_hold0 [3];
 
   ofe_clock_gate u_hold_gate (
     .clk        (clk),
@@ -339,8 +376,12 @@ module ofe_linebuf (
   );
 
   always_ff @(posedge hold_clk) begin
-    for (int place = 0; place < BANKS; place++) begin
-      hold[place] <= place1[place];
+    for (int place = 0; place < PLACES; place++) begin
+      cur_hold1[place] <= cur_place1[place];
+      prv_hold1[place] <= prv_place1[place];
+    end
+    for (int place = 0; place < 3; place++) begin
+      cur_hold0[place] <= cur_place0[place];
     end
   end
 
@@ -420,16 +461,25 @@ module ofe_linebuf (
     logic [31:0] cur_bottom;
     logic [31:0] prv_top;
     logic [31:0] prv_bottom;
-    for (int port = 0; port < 12; port++) begin
-      cur_raw[port] = hold[port];
+    // Window row i of each frame lies at place i mod 6. Fine rows take current rows 0 to 20 from the window's top
+    // (y-10); coarse rows take current rows y-6 to y+6 into ports 4 to 16, whose other ports no select reaches.
+    for (int place = 0; place < PLACES; place++) begin
+      cur_raw[place]      = cur_hold1[place];
+      cur_raw[6 + place]  = cur_place1[place];
+      cur_raw[12 + place] = cur_place0[place];
+      prv_raw[place]      = prv_hold1[place];
+      prv_raw[6 + place]  = prv_place1[place];
     end
-    for (int port = 12; port < CUR_ROWS; port++) begin
-      cur_raw[port] = place0[port - 12];
+    for (int place = 0; place < 3; place++) begin
+      cur_raw[18 + place] = cur_hold0[place];
     end
-    prv_raw[0] = place0[10];
-    prv_raw[1] = place1[11];
-    for (int port = 2; port < PRV_ROWS; port++) begin
-      prv_raw[port] = place1[port - 2];
+    prv_raw[12] = prv_place0[0];
+    if (tag_level[3]) begin
+      for (int place = 0; place < PLACES; place++) begin
+        cur_raw[4 + place]  = cur_hold1[place];
+        cur_raw[10 + place] = cur_place1[place];
+      end
+      cur_raw[16] = cur_place0[0];
     end
 
     // Pick the first and last rows of the frame
@@ -591,5 +641,37 @@ module ofe_linebuf (
   endproperty
 
   assert property (warp_latency);
+
+  // Check the port-0 order: a bank that reads on port 0 grants nothing, a fine write goes in only when no read-back of
+  // its frame waits for the bank, and a coarse write only when neither does; every request names a bank of its
+  // frame's half
+  logic [BANKS-1:0] order_broken;
+  logic [5:0]       half_broken;
+
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      half_broken[c] = pool_request[c] && (pool_bank[c] > 4'd11 || previous_half(int'(pool_bank[c])) != (c % 2 == 1));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [5:0] waiting;
+      logic [5:0] granted;
+      for (int c = 0; c < 6; c++) begin
+        waiting[c] = pool_request[c] && !pool_grant[c] && pool_bank[c] == 4'(bank);
+        granted[c] = pool_grant[c] && pool_bank[c] == 4'(bank);
+      end
+      order_broken[bank] = (read_need[bank] && granted != '0)
+                        || (granted[0] && waiting[4]) || (granted[1] && waiting[5])
+                        || (granted[2] && (waiting[4] || waiting[0])) || (granted[3] && (waiting[5] || waiting[1]))
+                        || ($countones(granted) > 1);
+    end
+  end
+
+  // The requests are unknown until the first reset edge, so the check waits for reset to be known and low
+  property port0_order;
+    @(posedge clk) disable iff (reset !== 1'b0)
+    order_broken == '0 && half_broken == '0;
+  endproperty
+
+  assert property (port0_order);
 
 endmodule

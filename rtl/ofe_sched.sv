@@ -43,7 +43,8 @@ module ofe_sched (
   output logic [6:0]  issue_word,
   output logic [4:0]  issue_cur_slot,
   output logic [4:0]  issue_prv_slot,
-  output logic [3:0]  issue_bank,
+  output logic [2:0]  issue_cur_place,
+  output logic [2:0]  issue_prv_place,
   output logic        issue_pair,
   output logic [9:0]  issue_row,
   output logic [8:0]  issue_col,
@@ -166,10 +167,10 @@ module ofe_sched (
   logic [11:0] flow_rows;
   logic [4:0]  fine_cur_slot;
   logic [4:0]  fine_prv_slot;
-  logic [3:0]  fine_bank;
+  logic [2:0]  fine_place;
   logic [3:0]  coarse_cur_slot;
   logic [3:0]  coarse_prv_slot;
-  logic [3:0]  coarse_bank;
+  logic [2:0]  coarse_place;
 
   // Describe the current row
   logic       level;
@@ -252,15 +253,16 @@ module ofe_sched (
       fine_index      <= '0;
       fine_cur_slot   <= '0;
       fine_prv_slot   <= '0;
-      fine_bank       <= '0;
+      fine_place      <= '0;
       coarse_cur_slot <= '0;
       coarse_prv_slot <= '0;
-      coarse_bank     <= '0;
+      coarse_place    <= '0;
       fine_limit_cur  <= '0;
       fine_limit_prv  <= '0;
       coarse_limit    <= '0;
     end else if (job_start) begin
-      // Rows are numbered from the port that reads the row 10 above, so the slot counters start at minus 10 (minus 6 for previous rows)
+      // Rows are numbered from the window's top row, 10 above at the fine level for the current frame and 6 above
+      // otherwise, so the slot and place counters start at minus 10 or minus 6
       rows_left       <= 1'b1;
       in_row          <= 1'b0;
       phase           <= 1'b0;
@@ -272,10 +274,10 @@ module ofe_sched (
       fine_index      <= '0;
       fine_cur_slot   <= 5'd16;
       fine_prv_slot   <= 5'd16;
-      fine_bank       <= 4'd2;
-      coarse_cur_slot <= 4'd4;
+      fine_place      <= 3'd2;
+      coarse_cur_slot <= 4'd8;
       coarse_prv_slot <= 4'd8;
-      coarse_bank     <= 4'd2;
+      coarse_place    <= 3'd0;
       fine_limit_cur  <= 13'd26;
       fine_limit_prv  <= 13'd22;
       coarse_limit    <= 12'd14;
@@ -306,13 +308,13 @@ module ofe_sched (
           sub             <= 2'd1;
           coarse_cur_slot <= (coarse_cur_slot == 4'd13) ? 4'd0 : coarse_cur_slot + 4'd1;
           coarse_prv_slot <= (coarse_prv_slot == 4'd13) ? 4'd0 : coarse_prv_slot + 4'd1;
-          coarse_bank     <= (coarse_bank == 4'd11) ? 4'd0 : coarse_bank + 4'd1;
+          coarse_place    <= (coarse_place == 3'd5) ? 3'd0 : coarse_place + 3'd1;
         end else begin
           sub           <= (sub == 2'd1) ? 2'd2 : 2'd0;
           fine_index    <= fine_index + 13'd1;
           fine_cur_slot <= (fine_cur_slot == 5'd25) ? 5'd0 : fine_cur_slot + 5'd1;
           fine_prv_slot <= (fine_prv_slot == 5'd21) ? 5'd0 : fine_prv_slot + 5'd1;
-          fine_bank     <= (fine_bank == 4'd11) ? 4'd0 : fine_bank + 4'd1;
+          fine_place    <= (fine_place == 3'd5) ? 3'd0 : fine_place + 3'd1;
         end
 
         if (sub == 2'd2) begin
@@ -339,7 +341,8 @@ module ofe_sched (
       issue_word      <= '0;
       issue_cur_slot  <= '0;
       issue_prv_slot  <= '0;
-      issue_bank      <= '0;
+      issue_cur_place <= '0;
+      issue_prv_place <= '0;
       issue_pair      <= 1'b0;
       issue_row       <= '0;
       issue_col       <= '0;
@@ -354,7 +357,9 @@ module ofe_sched (
       issue_word      <= level ? slot_now : slot_now + 7'd3;
       issue_cur_slot  <= level ? {1'b0, coarse_cur_slot} : fine_cur_slot;
       issue_prv_slot  <= level ? {1'b0, coarse_prv_slot} : fine_prv_slot;
-      issue_bank      <= level ? coarse_bank : fine_bank;
+      // The previous frame's fine window starts four rows below the current frame's
+      issue_cur_place <= level ? coarse_place : fine_place;
+      issue_prv_place <= level ? coarse_place : ((fine_place >= 3'd2) ? fine_place - 3'd2 : fine_place + 3'd4);
       issue_pair      <= issue_now && pair_now;
       issue_row       <= row;
       issue_col       <= column;
