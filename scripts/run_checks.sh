@@ -11,6 +11,7 @@ steps=(
   "bench bench"
   "sim simulation"
   "sim-assert-bad assertion_bad_input"
+  "sim-order-bad order_assertion_bad_input"
   "xcheck reset_unknowns"
   "xcheck-bad reset_unknowns_bad_input"
   "place place"
