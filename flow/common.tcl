@@ -7,7 +7,12 @@ set ::ofe_margin_north 20.0
 set ::ofe_west_strip 40.0
 set ::ofe_channel 84.0
 set ::ofe_east_strip 40.0
-set ::ofe_flow_gap 40.0
+set ::ofe_flow_gap 158.0
+# The flow SRAM stands 158 um above the south row, which centres it in the band.
+# With the old 40 um gap, the row's east column and the cells placed in the gap
+# shared one strip, and the router left thousands of violations there (run 024).
+# The east pins keep the place that the old gap gave them.
+set ::ofe_output_pin_gap 40.0
 set ::ofe_row_height 2.72
 set ::ofe_site_width 0.46
 set ::ofe_trim_b 0.03

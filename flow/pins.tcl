@@ -57,9 +57,9 @@ set band_high [expr {$core_top - $line_height - $::ofe_halo}]
 set margin [expr {0.1 * ($band_high - $band_low)}]
 spread [ports s_cur_* s_prv_*] west met3 [expr {$band_low + $margin}] [expr {$band_high - $margin}]
 
-# Put the flow output on the east edge, above the flow SRAM
-set flow_top [expr {$core_bottom + $line_height + $::ofe_flow_gap + [ofe_um [$flow_master getHeight]] + $::ofe_halo}]
-spread [ports m_flow_*] east met3 [expr {$flow_top + 5}] [expr {$band_high - 5}]
+# Put the flow output on the east edge, in the band's upper part
+set output_low [expr {$core_bottom + $line_height + $::ofe_output_pin_gap + [ofe_um [$flow_master getHeight]] + $::ofe_halo}]
+spread [ports m_flow_*] east met3 [expr {$output_low + 5}] [expr {$band_high - 5}]
 
 # Put the north pins above the five channels, clear of the halos, with the clocks in the middle one
 set channel_groups [list \
