@@ -13,11 +13,6 @@ export OFE_KEEP_LOGIC = 1
 # outline is sized. Its flops are scan flops already, so the swap is skipped.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/frozen_start.tcl
 export POST_FLOORPLAN_TCL =
-# Lift the flow SRAM to 80 um above the south row. The strip east of it is
-# 36 um wide in B, against 131 um in A, so the 40 um channel below it can no
-# longer let its nets out to the east, and at 40 um the router left 38,448
-# violations there. The east pins keep the places that A's 40 um gives them.
-export OFE_FLOW_GAP = 80
 
 # Placement
 # Keep A's chains: no stitch, and no stitched netlist written
