@@ -9,9 +9,9 @@ Row R15 comes from the first global route and the first detailed route, and
 rows R16 and R17 from working the two changes that R15 names through the
 cycle budget and the pipeline's stalls. Row R18 comes from working the
 reorganization that run 020 names through the pool's bank map, and rows R19
-and R20 from an independent review of the planned change "Each frame in one
-half of the bank ring", made from the requirements and the specification
-alone. The status column says what has run so far and what it showed.
+and R20 from an independent review of the change that keeps each frame in
+one half of the bank ring, made from the requirements and the specification
+alone before the change was built. The status column says what has run so far and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +249,11 @@ alone. The status column says what has run so far and what it showed.
      - The plan now says which cycle a stall holds and what each case
        blocks. Nothing is lost and nothing deadlocks, since ``adv`` depends
        only on the output.
-     - Not built. A bench check of port 0 during stalls is to come with the
-       RTL.
-     - open, plan fixed
+     - The port-0 order assertion in ``ofe_linebuf``, which takes a bank's
+       held port-0 read as busy, in every bench run of ``make sim`` (the
+       ``narrow`` stall sweep, ``backpressure``, ``stall_one``), and the
+       bench's comparison of every output beat.
+     - closed, built
    * - R20
      - low
      - The planned pool change did not fix the order of the current frame's
@@ -261,6 +263,8 @@ alone. The status column says what has run so far and what it showed.
        writes first, and the budget argument rests on the order.
      - The plan fixes the order: read-backs, then fine writes, then coarse
        writes.
-     - Not built. The workload run's ``FIGURE frame_cycles`` and a bench
-       check of the order are to come with the RTL.
-     - open, plan fixed
+     - The port-0 order assertion in every bench run of ``make sim``, seen
+       to fail on a pool that serves fine writes, then coarse writes, then
+       read-backs (``sim-order-bad``), and the workload run's ``FIGURE
+       frame_cycles`` (364,959, as before the change).
+     - closed, built

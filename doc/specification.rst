@@ -358,8 +358,9 @@ Microarchitecture
        read-back even fine row, pool write requests
    * - ``ofe_linebuf``
      - The twelve 512x32 SRAMs, write and read-back ports, read capture
-       registers, the 12-bank to 36-port crossbar, the warp shifter, the row
-       clamp
+       registers, one 6-bank rotator for each frame's half feeding 21
+       current-frame and 13 previous-frame row ports, the warp shifter, the
+       row clamp
    * - ``ofe_flowbuf``
      - The 256x32 flow SRAM, offset writes from the solvers, offset reads
        for the warp
@@ -503,7 +504,25 @@ Line-buffer pool
 Rows are numbered continuously across stripes (``n = s FH + y`` at the fine
 level, ``s CH + q`` at the coarse level), so that the next stripe's first 14
 input row pairs are written into rows that the current stripe freed during
-its tail. Every row is spread over all twelve banks by word:
+its tail. The previous frame's rows are kept in the six banks of the bank
+ring's west half and the current frame's rows in the six of its east half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Banks, in ring order (place 0 to 5)
+     - Where they stand
+   * - Previous
+     - 9, 10, 11, 0, 1, 2
+     - the three west columns of both macro rows
+   * - Current
+     - 3, 4, 5, 6, 7, 8
+     - the three east columns of both macro rows
+
+Within its frame's half, every row is spread over the six banks by word:
+word ``w`` of row ``n`` lies in place ``(w + n) mod 6`` at address
+``base + (n mod slots) * words/6 + floor(w/6)``.
 
 .. list-table::
    :header-rows: 1
@@ -512,41 +531,90 @@ its tail. Every row is spread over all twelve banks by word:
      - Slots
      - Words per row
      - Bank address base
-     - Bank offset ``o``
    * - Current frame, fine
      - 26
      - 72
      - 0
-     - 0
-   * - Previous frame, fine
-     - 22
-     - 72
-     - 156
-     - 6
    * - Current frame, coarse
      - 14
      - 36
-     - 288
+     - 312
+   * - Previous frame, fine
+     - 22
+     - 72
      - 0
    * - Previous frame, coarse
      - 14
      - 36
-     - 330
-     - 6
+     - 264
 
-Word ``w`` of row ``n`` lies in bank ``(w + n + o) mod 12`` at address
-``base + (n mod slots) * words/12 + floor(w/12)``. Each bank uses 372 of its
-512 words.
+A current-frame bank uses 396 of its 512 words, and a previous-frame bank
+348.
 
 A fine row reads 21 current-frame rows (``y-10 .. y+10``, the 13 window and
 gradient rows and 8 rows of vertical warp) and 13 previous-frame rows
-(``y-6 .. y+6``). A coarse row reads 13 rows of each frame. All row ports
-read the same word index in the same two-cycle slot, so for any row the bank
-offsets place at most three reads in one bank: port 1 reads in both cycles
-of the slot and port 0 in one. Port 0's other cycle takes writes and the two
-read-backs of the decimator. A read port whose row lies outside the frame
-reads a slot that is never used, and the row clamp takes the data of the
-nearest row inside the frame instead.
+(``y-6 .. y+6``). A coarse row reads 13 rows of each frame (``q-6 ..
+q+6``). All row ports read the same word index in the same two-cycle slot.
+Counted from the top of the level's read window, row ``i`` lies at place
+``i mod 6`` from the slot's first place, whatever the word and the first
+place, so each place serves the rows below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place ``L``, counted from the slot's first place
+     - Port 1, first cycle
+     - Port 1, second cycle
+     - Port 0, first cycle
+     - Port 0, second cycle
+   * - Current frame, fine rows
+     - row ``L``
+     - row ``L+6``
+     - row ``L+18`` (``L`` < 3)
+     - row ``L+12``
+   * - Current frame, coarse rows
+     - row ``L``
+     - row ``L+6``
+     -
+     - row 12 (``L`` = 0)
+   * - Previous frame
+     - row ``L``
+     - row ``L+6``
+     -
+     - row 12 (``L`` = 0)
+
+The scheduler gives each slot the first place of each frame's window, and
+the pool adds ``w mod 6``. Words read in the first cycle are held until the
+window load in the second: nine for the current frame and six for the
+previous frame. Each half has its own rotator of three steps (1, 2 and 4
+places) for each port, so a word is rotated only among the banks of its own
+half. On coarse rows the current frame's rows enter ports 4 to 16 of the 21,
+which are the only ones that the coarse row select reaches. A read port
+whose row lies outside the frame reads a slot that is never used, and the
+row clamp takes the data of the nearest row inside the frame instead.
+
+Port 0 of a bank takes the decimator's writes and read-backs of its own
+frame in every cycle that the read side leaves free: read-backs first, then
+fine writes, then coarse writes. An assertion in ``ofe_linebuf`` checks that
+order and that every request names a bank of its frame's half. In a fine
+row's slot, places 0 to 2 of the current frame are busy on port 0 in both
+cycles, so the current-frame half leaves three port-0 cycles a slot, all in
+its first cycle, to the current frame's writes and read-backs; an input row
+pair that makes a coarse row needs up to 1.25 a cycle at one input beat a
+cycle (a fine word every second beat, a read-back every second beat and a
+coarse word every fourth). On coarse rows, and in the previous-frame half at
+all times, at least 11 port-0 cycles a slot are free. Each of the six
+request queues (fine, coarse and read-back, for each frame) holds four
+entries, so that a word can wait for its bank to leave the busy places,
+which move by one place every slot.
+
+While ``adv`` is low, each bank repeats the read of the last advancing
+cycle. A stall that holds the first cycle of a fine slot leaves places 3 to
+5 of the current frame free on port 0. A stall that holds the second cycle
+keeps port 0 of all six current-frame banks busy, and no current-frame
+write or read-back goes in until the pipeline moves. Nothing is lost and
+nothing waits on the pool, because ``adv`` depends only on the output; input
+beats then wait, which the stall already allows.
 
 Each SRAM gives its read data after the falling edge of its clock, with half
 a cycle to the capture register and at most 27.6 fF on a ``dout`` pin, so the
@@ -681,14 +749,20 @@ blockage. The macro rows stand at the same coordinates in both revisions,
 inside revision B's outline, so revision A's extra 3% at the east holds
 logic.
 
-The central band, about 560 um tall, carries the data west to east. The
-decimator, write control, scheduler, registers and solver lane 0 sit in the
-west part; the crossbar, shifter, gradient array and accumulators in the
-middle; solver lane 1 east of the middle. The flow SRAM sits unrotated in
-the south half of the band, over the south row's east column, with a channel
-of about 40 um between its port-0 edge and the row. Flush with the core's
-east edge it closed in the logic south of it, which then had one 40 um gap
-for all its nets. The output packer is beside it. The plan asks that no part
+The central band, about 700 um tall between the rows, carries the data west
+to east. Placement is free within the band, and after global placement it
+puts the decimator's input buffer at the west edge, the previous frame's
+read path (its rotator, held words and row windows) and the gradient array
+in the west part, the current frame's read path, the write queues and the
+scheduler in the middle, the accumulators along the band's south half from
+the west part to the middle, and the two solver lanes in the east part,
+reaching into revision A's extra strip beside both rows (run 024). The flow
+SRAM sits unrotated at the east end of the band over the south row's east
+column, 158 um above the row, which centres it in the band's height. With
+the plan's 40 um channel under it, the row's east column sent its words and
+write data through the same strip that the placer had filled with solver
+cells, and the router left more than 40,000 violations there (run 024). The
+output packer is beside it. The plan asks that no part
 of the band or of a channel be denser than 65% after global placement,
 before the tree and repair. With the channels kept empty, the band reaches
 about 69.5% at 52%, because the netlist has 1.43 mm2 of cells against the

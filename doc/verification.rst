@@ -78,8 +78,14 @@ bad input.
        sensitivity to the faults it is meant to catch
      - Planted faults in the model
    * - ``sim``
-     - Every bench run in four states, with the warped-fetch assertion
-     - ``sim-assert-bad``: a pool that expects its pixels a cycle early
+     - Every bench run in four states, with the warped-fetch assertion and
+       the pool's port-0 order assertion (a bank that reads on port 0 grants
+       nothing, read-backs go before fine writes and fine before coarse
+       writes of the same frame, and each request names a bank of its
+       frame's half)
+     - ``sim-assert-bad``: a pool that expects its pixels a cycle early;
+       ``sim-order-bad``: a pool that serves fine writes, then coarse
+       writes, then read-backs
    * - ``xcheck``
      - No control output unknown after reset, RTL and synthesized netlist
      - ``xcheck-bad``: one control register without its reset
@@ -148,13 +154,13 @@ target of its own for a bad input.
 Coverage and mutants
 --------------------
 
-The RTL is frozen at the content of commit ``b452434``. From the commit that
+The RTL is frozen at the content of commit ``FREEZE``. From the commit that
 declares the freeze, CI runs the sign-off coverage check with the bench, and
 a later RTL change needs a reason from a report, a review row or a failing
-test. The coverage check excludes nothing. At commit ``15f6094`` the runs
-reach 99.7% of the RTL's lines and 99.0% of
-its branches, and catch 28 of 30 mutants over all modules and 19 of 20 in
-control logic. Three survive:
+test. The coverage check excludes nothing. At that commit the runs reach
+99.7% of the RTL's lines (1,198 of 1,202) and 99.1% of its branches (418 of
+422), and catch 28 of 30 mutants over all modules and 18 of 20 in control
+logic. Four survive:
 
 - ``u_sched.cycle_count`` with its clear stuck on. The mutant clears the
   24-bit cycle counter in every cycle where it neither starts nor counts.
@@ -182,6 +188,27 @@ control logic. Three survive:
   tell the two apart. The second job of ``motion_edge`` reaches a full queue
   at a coarse push with no grant on the unchanged RTL, and the mutant passes
   it.
+- ``u_sched.fine_limit_cur`` loaded in every advancing issue cycle of a
+  fine row instead of three slots in. The mutant loads the same limits
+  sooner, from the row's first issue on, so the decimator can start on the
+  slot of the previous row's top row while that row's last reads are still
+  in the pool's read stages. The one read that an early write could still
+  change is a port-1 read of the top row that a stall holds, in a slot's
+  first cycle. In the current frame's half, the bank that holds the top row
+  also reads fine row 18 on port 0 in that cycle, and the held port-0 read
+  keeps every write out of the bank for the whole stall, while the
+  decimator's words move through the six places in order, so it stops within
+  a few words of the word that would collide. In the previous frame's half,
+  port 0 is free in that cycle and the held word can be overwritten, but it
+  holds columns 2K+32 to 2K+35, beyond the last column that any previous-frame
+  window reads. The mutant therefore only frees rows a few cycles earlier:
+  the first job of ``narrow`` takes 5,636 cycles against 5,806, and the
+  specification fixes no cycle count but the frame pair's budget. A probe
+  that swept a 250-cycle output stall over every output beat of wide-stripe
+  jobs, with a monitor of port-0 writes to the address of a held read,
+  found one overwrite, of a previous-frame word that no window reads, and no
+  output difference. The old pool, with rows over all twelve banks, let the
+  same mutant change the output, and the ``narrow`` stall sweep caught it.
 
 Not covered
 -----------

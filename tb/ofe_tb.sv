@@ -906,7 +906,7 @@ module ofe_tb;
   endtask
 
   // Run moving frames unstalled, then again with one long stall per row group that sweeps over the beats of the even fine row
-  // A stall that starts as the odd fine row starts holds the last reads of the even row in the banks while the input refills the pool, so the output changes if a slot is freed early. Sweeping the start over many beats keeps this independent of the pipeline latency.
+  // A stall that starts as the odd fine row starts holds the last reads of the even row in the banks while the input refills the pool, so the output changes if the input may overwrite a row that those reads still need. Sweeping the start over many beats keeps this independent of the pipeline latency.
   task automatic compare_stall_sweep(input int new_rows, input int new_stripe_cols, input int new_stripes, input int sweep_from_beat);
     frame_kind = FRAME_MOVING;
 
