@@ -154,7 +154,7 @@ target of its own for a bad input.
 Coverage and mutants
 --------------------
 
-The RTL is frozen at the content of commit ``FREEZE``. From the commit that
+The RTL is frozen at the content of commit ``3cbd901``. From the commit that
 declares the freeze, CI runs the sign-off coverage check with the bench, and
 a later RTL change needs a reason from a report, a review row or a failing
 test. The coverage check excludes nothing. At that commit the runs reach

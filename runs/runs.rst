@@ -281,3 +281,43 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      - 30
      - 122,628
      - 6.74 mm2
+   * - 024
+     - ``3cbd901``
+     - detailed route with the flow SRAM 40 um above the south row, stopped after four iterations
+     - -1.42 ns (global route)
+     - -17.79 ns
+     - +0.48 ns (global route)
+     - 2,300
+     - 30,917
+     - 122,838
+     - 6.76 mm2
+   * - 024
+     - ``9040f1b``
+     - detailed route with the flow SRAM centred in the band
+     - -0.53 ns (extracted)
+     - -52.87 ns
+     - +0.13 ns (extracted, ff)
+     - 2,855
+     - 0
+     - 122,838
+     - 6.76 mm2
+   * - 024
+     - ``56da2ba``
+     - ECO, two rounds, then GDS
+     - -0.055 ns (extracted)
+     - -0.20 ns
+     - +0.14 ns (extracted, ff)
+     - 2,855
+     - 0
+     - 122,838
+     - 6.76 mm2
+   * - 024
+     - ``56da2ba``
+     - revision B from A's new stitched netlist, ECO and GDS
+     - -1.07 ns (extracted)
+     - -195.71 ns
+     - +0.10 ns (extracted, ff)
+     - 4,225
+     - 0
+     - A's stitched netlist
+     - 6.55 mm2
