@@ -12,7 +12,13 @@ module ofe_reset_sync (
     stage <= {stage[0], reset_n_in};
   end
 
-  // Scan modes drive the reset port directly
-  assign reset = test_mode ? !reset_n_in : !stage[1];
+  // Scan modes drive the reset port directly. The bypass is a multiplexer cell of
+  // the kit, so that synthesis cannot add a path from the raw reset beside it.
+  sky130_fd_sc_hd__mux2i_1 u_bypass (
+    .A0(stage[1]),
+    .A1(reset_n_in),
+    .S (test_mode),
+    .Y (reset)
+  );
 
 endmodule
