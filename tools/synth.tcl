@@ -25,8 +25,9 @@ set_design_rules -same_polarity
 
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(RTL_FILES)
 
-# Keep the instantiated clock gates
+# Keep the instantiated clock gates and reset bypass multiplexers
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__mux2i*"]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
