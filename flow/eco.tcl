@@ -70,6 +70,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 set keep_logic [expr {[info exists ::env(OFE_KEEP_LOGIC)] && $::env(OFE_KEEP_LOGIC) eq "1" ? "-skip_pin_swap" : ""}]
+# Repair slew and load first: the routed wires of some long nets are slower
+# than their estimate, and 96 pins missed the 1 ns slew limit at ss (run 024)
+repair_design -verbose
 repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose {*}$keep_logic
 detailed_placement
 check_placement -verbose
