@@ -322,7 +322,10 @@ the design takes its domain's synchronized reset through its data input, so
 a reset changes flops only at its own clock's edges, and paths into the
 other domain stay timed. Clock gates are enabled while their domain is in
 reset, so that the reset reaches gated flops. In test mode the synchronizers
-are bypassed, and the reset ports act directly.
+are bypassed, and the reset ports act directly. The bypass is a multiplexer
+cell instantiated in ``ofe_reset_sync``, because synthesis had built it with
+a consensus term that let the raw reset reach about 2,000 pins beside the
+synchronizer (run 025).
 
 .. list-table::
    :header-rows: 1
