@@ -196,7 +196,10 @@ alone before the change was built. The status column says what has run so far an
        structural trial of two half-rate pipelines, each on the six banks of
        its half, overflowed by 987 tracks at its own outline of 7.15 mm2 and
        by 3,913 on revision A's; run 023: a trial with each frame's rows in
-       one half of the bank ring overflowed by 3,249 at the same outline)
+       one half of the bank ring overflowed by 3,249 at the same outline;
+       runs 024 and 025: that change built, and with the flow SRAM centred
+       in the band the router finishes with no violation in both revisions,
+       while global route still overflows by 3,062 in A and 4,173 in B)
    * - R16
      - high
      - One write bus of one word a cycle from the decimator, as R15 proposes:

@@ -56,14 +56,13 @@ block's constraints, so the delay of your own driver and wire counts once.
 The SRAMs have typical views only, which every corner uses with a 10%
 derate, so the model arcs that pass through an SRAM are estimates.
 
-Neither revision's layout is signed off (release 1.0, run 019). The router
-left violations in the band, 41,053 in revision A and 84,587 in revision B,
-where two clock nets also stay open, and the extraction counts 15,155 and
-25,129 connection faults, such as nets whose metal touches another net. The
-parasitics and models of both revisions are extracted from those layouts as
-drawn, so they show the intended connections with the detours of the
-overflowing band; they are fit for planning the chip's floorplan, trees and
-budgets, not for its sign-off.
+Neither revision's layout is signed off (run 025). Both route with no
+violation and no open net, and the views come from those layouts. Revision
+A's sign-off run misses the slew and load limits on a few dozen pins that the
+ECO stage's own buffers drive; revision B's setup misses by about 1.5 ns at
+the slow corner and its clock tree spreads over 0.72 ns. Until a revision
+signs off, its views serve for planning the chip's floorplan, trees and
+budgets, not for the chip's sign-off.
 
 Pins
 ----
@@ -132,7 +131,7 @@ insertion delay below after the clock edge at the block's pin. The
 specification asks for 3.5 to 4.0 ns at the slow corner with at most
 0.6 ns of skew.
 
-.. list-table:: Insertion delay, routed and extracted as drawn, from an ideal edge at the clock pin (ns, run 019)
+.. list-table:: Insertion delay, routed and extracted as drawn, from an ideal edge at the clock pin (ns, run 025)
    :header-rows: 1
 
    * - Revision and corner
@@ -143,60 +142,60 @@ specification asks for 3.5 to 4.0 ns at the slow corner with at most
      - ``axil_clk`` mean
      - ``axil_clk`` max
    * - A, ss_100C_1v60
-     - 3.450
-     - 3.663
-     - 4.088
-     - 3.568
-     - 3.637
-     - 3.666
+     - 3.894
+     - 4.072
+     - 4.522
+     - 3.538
+     - 3.540
+     - 3.560
    * - A, tt_025C_1v80
-     - 1.909
-     - 2.021
-     - 2.256
-     - 1.953
-     - 1.996
-     - 2.013
+     - 2.112
+     - 2.240
+     - 2.474
+     - 1.958
+     - 1.959
+     - 1.977
    * - A, ff_n40C_1v95
-     - 1.290
-     - 1.355
-     - 1.498
-     - 1.296
-     - 1.324
-     - 1.331
+     - 1.381
+     - 1.492
+     - 1.644
+     - 1.310
+     - 1.312
+     - 1.318
    * - B, ss_100C_1v60
-     - 4.361
-     - 4.542
-     - 5.070
-     - 3.496
-     - 3.534
-     - 3.566
+     - 3.310
+     - 3.479
+     - 4.034
+     - 3.357
+     - 3.437
+     - 3.446
    * - B, tt_025C_1v80
-     - 2.336
-     - 2.443
-     - 2.706
-     - 1.912
-     - 1.945
-     - 1.973
+     - 1.827
+     - 1.920
+     - 2.195
+     - 1.852
+     - 1.906
+     - 1.916
    * - B, ff_n40C_1v95
-     - 1.515
-     - 1.600
-     - 1.758
-     - 1.268
-     - 1.291
-     - 1.308
+     - 1.217
+     - 1.284
+     - 1.447
+     - 1.231
+     - 1.271
+     - 1.280
 
 Each figure is the midway point between early and late arrival over every
-flop and SRAM clock pin (26,175 for ``clk`` and 97 for ``axil_clk``), as
+flop and SRAM clock pin (26,712 for ``clk`` and 97 for ``axil_clk``), as
 ``make handoff`` prints it when it writes the timing models. The project's
 clock report (``make clock-report-routed``), which takes the late arrival,
-reads ``clk`` at 3.817 to 4.456 ns on revision A and 4.763 to 5.473 ns on
-revision B at the slow corner. Both revisions' ``clk`` trees are late and
-spread wider than the skew limit once routed, because the clock wires
-detour around the overflowing band; revision B's more so, since it keeps
-A's clock gates and its tree may not copy them near their flops, so the
-pool's one gate drives about 2,200 flops over the whole die. The timing
-models carry the same spread in their clock tree path delays, so the chip's
-timing sees it. Build your trees to each revision's own figures.
+reads ``clk`` at 4.434 to 5.062 ns on revision A and 3.738 to 4.462 ns on
+revision B at the slow corner. Both revisions' ``clk`` trees are later than
+the specification's window and spread about as wide as its skew limit once
+routed: A's tree copies its clock gates near their flops but has more
+stages, and B keeps A's clock gates without copies, so the pool's one gate
+drives about 2,200 flops over the whole die. The timing models carry the
+same spread in their clock tree path delays, so the chip's timing sees it.
+Build your trees to each revision's own figures.
 
 Port budgets
 ------------

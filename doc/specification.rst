@@ -694,7 +694,9 @@ delay cells. In revision A the tree builder may copy each clock gate near
 the flops it drives, because the pool's gate alone drives about 2,200 flops
 spread over the whole die: with one gate the tree reached it early and
 spanned the die below it, and ``clk`` came to 4.03 to 4.31 ns, and with
-copies it reaches 3.60 to 3.92 ns with placement parasitics (run 017).
+copies it reached 3.60 to 3.92 ns with placement parasitics (run 017). On
+run 025's placement of the new pool it reaches 4.19 to 4.69 ns, over the
+window, and 4.43 to 5.06 ns once routed, which stays open.
 Revision B keeps the clock gates of A's frozen netlist and makes no copies.
 The tree builder holds the clock slew at the flops to 0.18 ns at the slow
 corner, so that the typical corner stays near its 0.15 ns limit once the
@@ -707,7 +709,7 @@ Floorplan
 
 Utilization is the standard-cell area of the scan-inserted netlist over the
 placeable core area, which is the core less the macros grown by their 10 um
-halos. The core is 3 by 2 and sized for 52%. The figures below hold for runs 009 to 015, which share one netlist:
+halos. The core is 3 by 2 and sized for 52%. The figures below hold for the netlist of run 025:
 
 .. list-table::
    :header-rows: 1
@@ -718,12 +720,12 @@ halos. The core is 3 by 2 and sized for 52%. The figures below hold for runs 009
      - 3.683 mm2
    * - 256x32 SRAM with halo, 499.78 x 417.50 um
      - 0.209 mm2
-   * - Standard cells of the scan-inserted netlist, 1.433 mm2, at 52.0%
-     - 2.747 mm2 placeable
-   * - Core, 3163.88 x 2083.52 um
-     - 6.592 mm2
-   * - Die, 3183.88 x 2125.32 um
-     - 6.767 mm2 (limit 7 mm2)
+   * - Standard cells of the scan-inserted netlist, 1.423 mm2, at 52.0%
+     - 2.738 mm2 placeable
+   * - Core, 3154.68 x 2083.52 um
+     - 6.573 mm2
+   * - Die, 3174.68 x 2125.32 um
+     - 6.747 mm2 (limit 7 mm2)
 
 The macro rows stand flush with the north and south core edges, so the parts
 of their halos outside the core do not count, and the placeable area is the
@@ -800,27 +802,27 @@ DEF. The core keeps A's west, south and north edges and its 766 rows.
      - Revision A
      - Revision B
    * - Die
-     - 3183.88 x 2125.32 um
-     - 3088.36 x 2125.32 um (95.52 um less)
+     - 3174.68 x 2125.32 um
+     - 3079.435 x 2125.32 um (95.245 um less)
    * - Core
-     - 3163.88 x 2083.52 um
-     - 3068.20 x 2083.52 um
+     - 3154.68 x 2083.52 um
+     - 3059.00 x 2083.52 um
    * - Placeable area, floorplan check
-     - 2.743 mm2
-     - 2.544 mm2
+     - 2.724 mm2
+     - 2.525 mm2
    * - Utilization at floorplan, floorplan check
-     - 52.1%
-     - 56.8%
+     - 52.2%
+     - 57.0%
 
 The macro rows end 3009.24 um from the west die edge with their east strip,
 so both rows stand at A's coordinates in B. The flow SRAM keeps A's x
 coordinate, because its west edge already lines up with the east side of the
 south row's east channel, and any move west would put it over that
 channel's mouth. The strip between its halo and the east core edge narrows
-from 131 um to 36 um, so the channel below the flow SRAM can no longer let
-its nets out to the east. B therefore lifts the flow SRAM to 80 um above the
-south row, against A's 40 um, and most of the east-end logic, the output
-packer among it, is placed further west in the band. The grid is drawn again
+from 122 um to 27 um. With the flow SRAM 40 um above the row, as in the
+first layouts, B's channel below it could not let its nets out to the east,
+and B lifted it to 80 um (run 018). Since the SRAM stands centred in the
+band in A (158 um above the row), B keeps A's place for it. The grid is drawn again
 for B's core, with the met5 straps ending at the new east edge. West and
 north pins keep A's coordinates exactly. The east pins keep their order and
 their north-south positions, and stand on the new edge at A's depth.

@@ -154,12 +154,12 @@ target of its own for a bad input.
 Coverage and mutants
 --------------------
 
-The RTL is frozen at the content of commit ``3cbd901``. From the commit that
+The RTL is frozen at the content of commit ``e6208db``. From the commit that
 declares the freeze, CI runs the sign-off coverage check with the bench, and
 a later RTL change needs a reason from a report, a review row or a failing
 test. The coverage check excludes nothing. At that commit the runs reach
-99.7% of the RTL's lines (1,198 of 1,202) and 99.1% of its branches (418 of
-422), and catch 28 of 30 mutants over all modules and 18 of 20 in control
+99.7% of the RTL's lines (1,197 of 1,201) and 99.3% of its branches (417 of
+420), and catch 28 of 30 mutants over all modules and 18 of 20 in control
 logic. Four survive:
 
 - ``u_sched.cycle_count`` with its clear stuck on. The mutant clears the
