@@ -145,3 +145,47 @@ The router's log, from its first pass to its last:
 Global route still ends with 2,855 tracks of overflow, so ``check-grt``
 fails and the global route row stays open, and the cut budget stays above
 its 75% aim in ten cuts; the detailed route is clean all the same.
+
+The ECO stage then ran two rounds of repair on the routed database (commit
+``56da2ba``): the first left setup at -0.058 ns on five endpoints, the
+second at -0.055 ns (TNS -0.20 ns), on full-adder ripples in the
+gradient array's products, where the capture clock arrives 0.41 ns before
+the launch clock. The repair could size nothing further on them. Letting it
+trade more area for slack (``set_opt_config -area_per_period 20``) changed
+nothing in the second round and, in one round, left a rotator path at
+-0.93 ns after its reroute, so it was not kept.
+
+Sign-off
+--------
+
+``signoff run -j 7 --record signoff/ofe.toml`` on this layout, stopped after
+its drc check, while ir was still running, once its outcome was known
+(lines shortened):
+
+.. code-block:: text
+
+   FAIL  crossings    2 of 3 items passed, 1000 s
+           fail reset/rst_n: rst_n reaches clone_10_u_flowbuf_u_clock_gate_u_cell.GATE, which is no flip-flop, ... and 2040 more
+   OPEN  electrical   15 of 19 items passed, 1584 s
+           fail slew/func/ss_100C_1v60: 96 pins over; worst antload104/A 1.829 ns (at most 1) ...
+   FAIL  slack        36 of 37 items passed, 1616 s
+           fail pending/*: nothing fails under the pending row ofe:slack: remove the row
+   PASS  clocks       16 of 16 items passed, 2434 s
+   FAIL  routing      6 of 7 items passed, 2595 s
+           fail pending/*: nothing fails under the pending row ofe:routing: remove the row
+   FAIL  lvs          11 of 12 items passed, 3535 s
+           fail pending/*: nothing fails under the pending row ofe:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 5978 s
+           fail pending/*: nothing fails under the pending row ofe:drc: remove the row
+
+Routing, antenna, drc, lvs and slack failed only on rows of
+``signoff/pending`` that the clean route had made stale: their own items
+passed, with setup slack +0.028 ns and hold +0.133 ns at sign-off's
+extraction. Two real misses were left. The raw ``rst_n`` reached about
+2,000 pins beside its synchronizer, because synthesis had mapped the scan
+bypass (``test_mode ? !rst_n : !stage[1]``) to one a222oi cell with the
+consensus term ``rst_n & stage[1]``, which ``test_mode = 0`` does not cut
+off structurally although it cannot change the output. And 96 pins missed
+the 1 ns slew limit at ss on long nets, which nothing after the route
+repaired. Run 025 takes both up. The run's figures were not kept in
+``runs/signoff.csv``, since run 025's sign-off replaces them.

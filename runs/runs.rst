@@ -321,3 +321,33 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      - 0
      - A's stitched netlist
      - 6.55 mm2
+   * - 025
+     - ``472a570``
+     - ECO in two rounds with slew repair, stopped in the second round's antenna rounds
+     - -0.39 ns (extracted, route stage)
+     - -11.05 ns
+     - +0.08 ns (extracted, ff)
+     - 3,062
+     - 5 (second round)
+     - 122,304
+     - 6.75 mm2
+   * - 025
+     - ``4033162``
+     - ECO in one round with slew repair, GDS, sign-off
+     - -0.456 ns (sign-off)
+     - -4.085 ns
+     - met (sign-off)
+     - 3,062
+     - 0
+     - 122,304
+     - 6.75 mm2
+   * - 025
+     - ``4033162``
+     - revision B from A's new stitched netlist, ECO in one round, GDS
+     - -1.55 ns (extracted)
+     - -42.52 ns
+     - +0.13 ns (extracted, ff)
+     - 4,173
+     - 0
+     - A's stitched netlist
+     - 6.55 mm2
