@@ -1,5 +1,5 @@
 Run 024: each frame in one half of the ring, built, and a centred flow SRAM
-==========================================================================
+===========================================================================
 
 The line-buffer pool now keeps the previous frame's rows in the six banks of
 the ring's west half and the current frame's rows in the six of its east

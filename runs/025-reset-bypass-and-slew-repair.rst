@@ -137,4 +137,47 @@ stage did. B's sign-off command was not run on this layout.
 Sign-off
 --------
 
-SIGNOFF_025
+``signoff run -j 7 --record signoff/ofe.toml`` on revision A, 1 hour 42
+minutes (lines shortened):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 575 s
+   PASS  crossings    3 of 3 items passed, 982 s
+   FAIL  electrical   11 of 19 items passed, 1655 s
+           fail slew/func/ss_100C_1v60: 49 pins over; worst antbuf53403/A 3.042 ns (at most 1), load_slew52389/A 2.28 ns (at most 1)
+           fail capacitance/func/ss_100C_1v60: 6 pins over; worst load_slew52340/X 546.7 fF (at most 353.4), ...
+   FAIL  slack        35 of 36 items passed, 1697 s
+           fail setup/func/ss_100C_1v60: -0.45573 ns (at least 0), s_prv_tvalid to u_decimator.ready[1]$_SDFF_PP0_/D; 35 of 55686 endpoints miss, by 4.085 ns in all
+   PASS  gatesim      24 of 24 items passed, 1808 s
+   PASS  clocks       16 of 16 items passed, 2449 s
+   PASS  routing      6 of 6 items passed, 2789 s
+   ERROR ir           0 of 2 items passed, 3060 s
+           error drop/VDD: power.sources: ['met5', 3182.88, 1003.18] lies on no wire of VDD
+   PASS  lvs          11 of 11 items passed, 3899 s
+   PASS  drc          3 of 3 items passed, 6115 s
+   figures: ... die_area_um2=6.7472e+06 ... power_mw=459.52 ... setup_slack_ns=-0.45573 hold_slack_ns=0.1411 ...
+   SIGNOFF FAIL ofe-a (not signed off): 26 passed; failed: ir, slack, electrical
+
+The reset crossing is gone, and routing, antenna, drc and lvs pass with no
+row in ``signoff/pending``. Three checks fail:
+
+* ir could not run, because ``signoff/ofe.sources.toml`` still held the feed
+  points of run 019's die, 8.2 um east of the new east edge. ``make
+  power-sources`` wrote both revisions' files again from the final
+  databases after the run. The ir check alone (``--only ir``), started with
+  them, had not ended when this record was written, so run 025's layout
+  has no IR figure yet.
+* slack: the worst paths run from the ``s_prv_tvalid`` input port, 4 ns
+  into the cycle by its budget, to the decimator's ``ready`` registers, over
+  long wires with 0.39 ns of skew against them. Run 024's placement passed
+  this check at +0.028 ns; this one put the decimator's input side further
+  from the west pins.
+* electrical: every worst pin is on a buffer that the ECO stage's own
+  repairs added (``load_slew*`` of the slew repair, ``antbuf*`` of the
+  antenna repair), whose nets came out longer once rerouted. The slew repair
+  belongs after the ECO's reroute, not only before it.
+
+The run wrote its figures to ``runs/signoff.csv``, and that change was
+discarded by mistake before it was committed, so the file still holds run
+019's figures; the figures line above is the run's own.
