@@ -155,6 +155,13 @@ trade more area for slack (``set_opt_config -area_per_period 20``) changed
 nothing in the second round and, in one round, left a rotator path at
 -0.93 ns after its reroute, so it was not kept.
 
+The routed clock was later than the tree's estimate (4.19 to 4.79 ns against
+4.01 to 4.46 ns at ss). In a copy of the tree, the global route was run
+again with ``set_routing_layers -clock met3-met4`` added to its preparation;
+it gave the same overflow and timing to the last figure, because that range
+only steers clock nets that reach no register pin, so the leaf wires, where
+the delay is added, stay on the signal layers. It was not kept.
+
 Sign-off
 --------
 
