@@ -218,6 +218,7 @@ module ofe #(
   ofe_decimator u_decimator (
     .clk            (clk),
     .reset          (core_reset),
+    .axil_reset     (axil_reset),
     .s_cur_tdata    (s_cur_tdata),
     .s_cur_tvalid   (s_cur_tvalid),
     .s_cur_tready   (s_cur_tready),

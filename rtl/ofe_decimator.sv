@@ -2,6 +2,7 @@
 module ofe_decimator (
   input  logic             clk,
   input  logic             reset,
+  input  logic             axil_reset,
 
   input  logic [63:0]      s_cur_tdata,
   input  logic             s_cur_tvalid,
@@ -89,12 +90,30 @@ module ofe_decimator (
   logic [1:0]  buffer_count [2];
   logic        first_pending;
   logic [1:0]  pop;
+  logic [3:0]  framing_fault;
+
+  // Frame markers against the beat count: bit 2f for tlast, bit 2f + 1 for tuser
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      framing_fault[2 * f]     = take[f] && (stream_last[f] != (in_beat[f] == last_beat));
+      framing_fault[2 * f + 1] = take[f] && (stream_user[f] != (in_beat[f] == 8'd0 && in_pair[f] == 10'd0));
+    end
+  end
+
+  // ERROR_INFO is a register field: the register reset clears it and a core reset keeps it; a job clears it at its
+  // start
+  always_ff @(posedge clk) begin
+    if (axil_reset || job_start) begin
+      error_info <= '0;
+    end else begin
+      error_info <= error_info | framing_fault;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready         <= '0;
       in_active     <= '0;
-      error_info    <= '0;
       framing_error <= 1'b0;
       first_beat    <= 1'b0;
       first_pending <= 1'b0;
@@ -110,7 +129,6 @@ module ofe_decimator (
     end else if (job_start) begin
       ready         <= '0;
       in_active     <= 2'b11;
-      error_info    <= '0;
       framing_error <= 1'b0;
       first_beat    <= 1'b0;
       first_pending <= 1'b1;
@@ -149,13 +167,8 @@ module ofe_decimator (
 
         if (take[f]) begin
           // Check the frame markers against the beat count
-          if (stream_last[f] != (in_beat[f] == last_beat)) begin
-            error_info[2 * f] <= 1'b1;
-            framing_error     <= 1'b1;
-          end
-          if (stream_user[f] != (in_beat[f] == 8'd0 && in_pair[f] == 10'd0)) begin
-            error_info[2 * f + 1] <= 1'b1;
-            framing_error         <= 1'b1;
+          if (framing_fault[2 * f +: 2] != 2'b00) begin
+            framing_error <= 1'b1;
           end
 
           buffer[f][buffer_write[f]] <= stream_data[f];

@@ -634,10 +634,12 @@ module ofe_linebuf (
     end
   end
 
-  // Check the warped-fetch latency: a pair read from the flow SRAM reaches the window bus five advancing cycles later
+  // Check the warped-fetch latency: a pair read from the flow SRAM reaches the window bus five advancing cycles later.
+  // The check looks forward from the read, so a reset at any time before the fifth cycle ends the attempt, and no
+  // read from before a reset is judged after it.
   property warp_latency;
-    @(posedge gated_clk) disable iff (reset)
-    $past(flow_read, 5) |-> (win_valid && (win_level == 1'b0));
+    @(posedge gated_clk) disable iff (reset !== 1'b0)
+    flow_read |-> ##5 (win_valid && (win_level == 1'b0));
   endproperty
 
   assert property (warp_latency);

@@ -87,7 +87,6 @@ module ofe_sched (
       done_toggle     <= 1'b0;
       error_toggle    <= 1'b0;
       overrun_toggle  <= 1'b0;
-      frame_cycles    <= '0;
       job_start       <= 1'b0;
       job_rows        <= '0;
       job_stripe_cols <= '0;
@@ -134,8 +133,16 @@ module ofe_sched (
         busy         <= 1'b0;
         done_toggle  <= !done_toggle;
         counting     <= 1'b0;
-        frame_cycles <= (cycle_count == 24'hffffff) ? cycle_count : cycle_count + 24'd1;
       end
+    end
+  end
+
+  // FRAME_CYCLES is a register field: both resets clear it
+  always_ff @(posedge clk) begin
+    if (reset || axil_reset) begin
+      frame_cycles <= '0;
+    end else if (busy && job_end) begin
+      frame_cycles <= (cycle_count == 24'hffffff) ? cycle_count : cycle_count + 24'd1;
     end
   end
 
