@@ -18,3 +18,14 @@ proc ofe_arrival_spread {pins {property arrival_max_rise}} {
   list [llength $times] [tcl::mathfunc::min {*}$times] \
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]
 }
+
+# Take the constraints' driving cell off each clock port, so that insertion
+# delay counts from the edge at the block's pin, where the neighbours' trees
+# hand over and where the hand-off views measure it. The buf_2 that the
+# specification puts on every port would add 0.4 to 0.55 ns on the root nets.
+# There is no command that undoes set_driving_cell, so the cell is set empty.
+proc ofe_clock_pins_ideal {} {
+  foreach port [get_ports {clk axil_clk}] {
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+  }
+}

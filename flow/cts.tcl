@@ -104,9 +104,11 @@ foreach entry $::ofe_sram_clock_pins {
 puts "cts: $hung SRAM clock pins hung on the register tree"
 global_connect
 
-# Time the tree without derates, at the slow corner's nominal delay
+# Time the tree from the clock pins without derates, at the slow corner's
+# nominal delay
 set_propagated_clock [all_clocks]
 unset_timing_derate
+ofe_clock_pins_ideal
 estimate_parasitics -placement
 
 # Return the centre of the insertion delay range of a clock's sinks

@@ -18,6 +18,7 @@ read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc constraints/ofe_func.sdc
 set_propagated_clock [all_clocks]
+ofe_clock_pins_ideal
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # Extract a routed database, else estimate from placement
