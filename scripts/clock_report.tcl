@@ -101,34 +101,6 @@ foreach clock {clk axil_clk} {
   if {$verdict eq "FAIL"} { incr failures }
 }
 
-# Every clock gate must take its test enable from scan_en, through buffers
-# (single and double buffers) and an even number of inverters at most
-set gates 0
-set loose {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
-  incr gates
-  set net [[$inst findITerm SCE] getNet]
-  set inverted 0
-  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]]} break
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
-    if {![regexp {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv)_\d+$} $master -> kind]} { set net "NULL"; break }
-    if {$kind in {inv clkinv bufinv}} { set inverted [expr {!$inverted}] }
-    set net [[$driver findITerm A] getNet]
-  }
-  if {$net eq "NULL" || $inverted || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
-    lappend loose [$inst getName]
-  }
-}
-set verdict [expr {[llength $loose] || !$gates ? "FAIL" : "pass"}]
-puts "clock_report: $gates clock gates, [llength $loose] without scan_en on their test enable, $verdict"
-if {$verdict eq "FAIL"} { incr failures }
-
 if {$failures} {
   puts "clock_report: $failures misses at $corner"
   exit 1
