@@ -22,9 +22,11 @@ help:
 	@echo "make synth          synthesis into build/synth"
 	@echo "make place          floorplan, scan and placement into build/flow"
 	@echo "make early          early sign-off on the placed DEF"
-	@echo "make scan-sim       shift every scan chain of the routed netlist"
+	@echo "make scan-sim       shift every scan chain of the routed netlist (make signoff: the final one)"
 	@echo "make equiv          equivalence of the synthesized netlist with the RTL"
-	@echo "make equiv-routed   equivalence of the routed netlist with the RTL"
+	@echo "make equiv-routed   equivalence of the routed netlist with the RTL (make signoff: the final one)"
+	@echo "make check-clock-gates  every clock gate's test enable from scan_en, after the clock trees"
+	@echo "make check-slack-bad    each setup and hold check on reports that miss only its slack, which must fail"
 	@echo "make route          clock trees, global and detailed route"
 	@echo "make gds            clock trees, routing, ECO and the GDS of revision A"
 	@echo "make signoff        both revisions to GDS, then the whole sign-off run and the project's own checks on each"
@@ -62,10 +64,13 @@ early: place
 SIGNOFF_JOBS ?= 1
 SIGNOFF_CORES ?= 7
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN_a := check-floorplan measure-placement cut-budget clock-report-routed scan-sim xcheck \
-	check-route check-routed-slack equiv-routed
-SIGNOFF_OWN_b := check-floorplan measure-placement cut-budget clock-report-routed scan-sim \
-	check-route check-routed-slack equiv-routed equiv-frozen compare-pins
+SIGNOFF_OWN_a := check-floorplan measure-placement cut-budget clock-report-routed check-clock-gates-routed \
+	scan-sim xcheck check-route check-routed-slack check-routed-hold equiv-routed
+SIGNOFF_OWN_b := check-floorplan measure-placement cut-budget clock-report-routed check-clock-gates-routed \
+	scan-sim check-route check-routed-slack check-routed-hold equiv-routed equiv-frozen compare-pins
+# The scan shift and the proofs read the final database, the one handed over
+SIGNOFF_ON_FINAL = SCAN_DB=$(ORFS_RESULTS)/6_final.odb SCAN_DEPENDS=$(FINAL_DIR)/final.gds \
+	EQUIV_ROUTED_DB=$(ORFS_RESULTS)/6_final.odb
 .PHONY: signoff-a signoff-b signoff-revision
 signoff:
 	$(MAKE) --no-print-directory VARIANT=a place
@@ -80,7 +85,7 @@ signoff-revision: gds $(if $(filter b,$(VARIANT)),$(FROZEN_START))
 	@failed=0; \
 	  $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $(CONFIG) || failed=1; \
 	  for target in $(SIGNOFF_OWN_$(VARIANT)); do \
-	    $(MAKE) --no-print-directory $$target || { echo "signoff-$(VARIANT): $$target failed"; failed=1; }; \
+	    $(MAKE) --no-print-directory $(SIGNOFF_ON_FINAL) $$target || { echo "signoff-$(VARIANT): $$target failed"; failed=1; }; \
 	  done; \
 	  if [ $$failed = 0 ]; then echo "signoff-$(VARIANT): every step passed"; \
 	  else echo "signoff-$(VARIANT): some steps failed"; fi; exit $$failed

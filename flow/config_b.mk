@@ -3,9 +3,12 @@
 include $(PROJECT_ROOT)/flow/config.mk
 
 # Repair at every stage
-# Keep A's logic: repairs swap no pins and rebuild no logic, so that only
-# sizes and buffers change, as revision B allows
+# Keep A's logic: repairs swap no pins, clone no gates and remove no buffers
+# of A's netlist, so that only sizes and added buffers change, as revision B
+# allows. OFE_KEEP_LOGIC gives the project's own repair scripts the same options.
 export SKIP_PIN_SWAP = 1
+export SKIP_GATE_CLONING = 1
+export SKIP_BUFFER_REMOVAL = 1
 export OFE_KEEP_LOGIC = 1
 
 # Floorplan

@@ -41,19 +41,18 @@ proc report_slack {label} {
   list $setup $hold
 }
 
-# Extraction refuses a layout with shorts, and the ECO then has no parasitics
-# to repair against, so the routed database is kept as it is. The copy gets
-# the current time, because it keeps its source's, which make reads as stale.
+# Stop when extraction refuses the layout (it does on shorts), since there
+# are then no parasitics to judge or repair against
 if {[catch {extract_corners $results} message]} {
-  file copy -force $::env(STAGE_DB) $::env(ECO_OUT)
-  file mtime $::env(ECO_OUT) [clock seconds]
-  puts "eco: no extraction of the routed database ($message), database kept unchanged"
-  exit
+  puts "eco: extraction of the routed database failed: $message"
+  exit 1
 }
 lassign [report_slack "routed"] setup hold
 
 # Leave a database that meets timing as it is. Copy the file rather than write
 # it again, since extraction has dropped the router's patches from this session.
+# The copy gets the current time, because it keeps its source's, which make
+# reads as stale.
 if {$setup >= 0 && $hold >= 0} {
   file copy -force $::env(STAGE_DB) $::env(ECO_OUT)
   file mtime $::env(ECO_OUT) [clock seconds]
@@ -69,7 +68,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair on extracted parasitics, then route the touched nets again
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
-set keep_logic [expr {[info exists ::env(OFE_KEEP_LOGIC)] && $::env(OFE_KEEP_LOGIC) eq "1" ? "-skip_pin_swap" : ""}]
+set keep_logic [expr {[info exists ::env(OFE_KEEP_LOGIC)] && $::env(OFE_KEEP_LOGIC) eq "1" \
+  ? {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal} : {}}]
 # Repair slew and load first: the routed wires of some long nets are slower
 # than their estimate, and 96 pins missed the 1 ns slew limit at ss (run 024)
 repair_design -verbose
