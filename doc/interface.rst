@@ -208,8 +208,10 @@ Registers
      - ``STATUS``
      - RO
      - 0
-     - [0] BUSY: a job is running. [1] CORE_RESET: the core domain is in
-       reset. [10:8] CAMERA of the running or last job.
+     - [0] BUSY: a job is running. It reads 1 from the first read handshaken
+       after the write handshake of the START that starts the job.
+       [1] CORE_RESET: the core domain is in reset. [10:8] CAMERA of the
+       running or last job.
    * - 0x0C
      - ``IRQ_STATUS``
      - W1C
@@ -250,9 +252,9 @@ Registers
      - ``FRAME_CYCLES``
      - RO
      - 0
-     - [23:0] ``clk`` edges from the one that takes the last job's first
-       input beat to the one that takes its last output beat, saturating.
-       Cleared by a core reset.
+     - [23:0] the number of ``clk`` cycles from the edge that takes the last
+       job's first input beat, on either stream, to the edge that takes its
+       last output beat (B - A), saturating. Cleared by a core reset.
    * - 0x2C
      - ``ERROR_INFO``
      - RO
@@ -272,9 +274,11 @@ Concurrent requests
    * - Requests that meet
      - Outcome
    * - START while BUSY
-     - Ignored. OVERRUN is set. The running job is unaffected.
+     - Ignored, whatever the geometry. OVERRUN is set; ERROR and ERROR_INFO
+       are unchanged. The running job is unaffected.
    * - START while CORE_RESET
-     - Ignored. OVERRUN is set.
+     - Ignored, whatever the geometry. OVERRUN is set; ERROR and ERROR_INFO
+       are unchanged.
    * - Geometry, CAMERA or THRESHOLD written during a job
      - The running job keeps the values latched at its start. The new values
        serve the next job.
@@ -286,8 +290,9 @@ Concurrent requests
    * - A write and a read of one register in the same cycle
      - The read returns the value before the write.
    * - DONE of one job and START of the next
-     - BUSY falls when DONE is set. A START written after that starts the
-       next job; one that the core sees earlier is ignored with OVERRUN.
+     - BUSY falls one ``axil_clk`` cycle before DONE is set. A START written
+       after BUSY falls starts the next job; one that the core sees earlier is
+       ignored with OVERRUN.
    * - ``rst_n`` alone during a job
      - The job is dropped, with no DONE. BUSY reads 0 and CORE_RESET 1 until
        the core leaves reset. No command is created or lost.

@@ -673,6 +673,9 @@ every 321 compute cycles, so input streams are stalled about 10% of the time.
 The figure ``frame_cycles`` runs from the first input beat taken to the last
 output beat taken.
 
+These figures are for the full-size pair. For other geometries the cycle count
+is not specified.
+
 Scan
 ----
 
