@@ -635,11 +635,12 @@ module ofe_linebuf (
   end
 
   // Check the warped-fetch latency: a pair read from the flow SRAM reaches the window bus five advancing cycles later.
-  // The check looks forward from the read, so a reset at any time before the fifth cycle ends the attempt, and no
-  // read from before a reset is judged after it.
+  // A read is judged only if reset stayed low over those five edges, since a reset clears the pipeline behind it.
   property warp_latency;
     @(posedge gated_clk) disable iff (reset !== 1'b0)
-    flow_read |-> ##5 (win_valid && (win_level == 1'b0));
+    $past(flow_read, 5) && $past(reset, 1) === 1'b0 && $past(reset, 2) === 1'b0 && $past(reset, 3) === 1'b0
+      && $past(reset, 4) === 1'b0 && $past(reset, 5) === 1'b0
+    |-> (win_valid && (win_level == 1'b0));
   endproperty
 
   assert property (warp_latency);
