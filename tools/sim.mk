@@ -34,7 +34,7 @@ endef
 
 # Show that the warped-fetch assertion can fail: a copy of the pool that expects
 # the pixels one cycle early
-ASSERT_BAD_SED = s/flow_read |-> \#\#5/flow_read |-> \#\#4/
+ASSERT_BAD_SED = s/\$$past(flow_read, 5)/$$past(flow_read, 4)/
 sim-assert-bad:
 	$(call sim_spoiled,assert_bad,ASSERT_BAD_SED,warp_latency)
 
