@@ -47,10 +47,16 @@ Bench runs
    * - ``core_reset``
      - small
      - ``rst_n`` alone mid-traffic at both ``clk`` parities after an odd
-       number of STARTs, an access in the first cycle after
+       number of STARTs, an access in the first cycle after. A reset of 40
+       cycles after a framing error keeps ERROR_INFO and clears FRAME_CYCLES.
+       Eight resets of exactly four cycles while output runs, one in each
+       eighth of the 64 cycles after output beat 40, then a checked job
    * - ``axil_reset``
      - small
-     - ``axil_rst_n`` alone mid-job after an odd number of STARTs
+     - ``axil_rst_n`` alone mid-job after an odd number of STARTs. A reset
+       after a framing error clears ERROR_INFO and FRAME_CYCLES. A job with a
+       framing error on each side of a reset shows only the later one in
+       ERROR_INFO and raises ERROR once
    * - ``regs``
      - small
      - Register map, strobes, W1C, every row of the concurrent-request table
@@ -175,9 +181,10 @@ logic. Four survive:
   mutant differs only after a core reset of exactly one cycle, and the
   integration notes ask for at least four. Even then its one stray port-1
   read loads only the hold registers, and the next job's first phase-0 read
-  reloads them before any window is loaded. A one-cycle core reset also
-  fails the warped-fetch assertion in the unchanged RTL, because the
-  assertion's history reaches back across the reset, so no run applies one.
+  reloads them before any window is loaded. The warped-fetch assertion
+  judges no read from before a reset, so a one-cycle reset would not fail
+  it, but no run applies one, because it lies outside the integration
+  notes' reset rule.
 - ``u_decimator.pop`` with one term inverted. The mutant holds every beat
   that makes no coarse push while the previous frame's coarse queue is full,
   and no longer holds a beat that does. A coarse push always follows an even

@@ -1090,7 +1090,70 @@ module ofe_tb;
     axil_write(ADDR_CAMERA, 32'(case_camera));
   endtask
 
+  // Hold rst_n low for 40 cycles after a job with a framing error, and check the register view during and after
+  task automatic core_reset_after_error();
+    logic [31:0] value;
+    clear_irq_status();
+    add_fault(1, 3, 1'b0);
+    start_job();
+    finish_job(DONE | ERROR, 32'h4, 1'b0);
+    fault_count = 0;
+
+    @(posedge clk);
+    rst_n <= 1'b0;
+    $display("[%0d] rst_n asserted for 40 cycles after a job with an s_prv tlast error", clk_count);
+    fork
+      begin
+        repeat (40) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        // Read once the synchronizer has passed the reset on
+        repeat (8) @(posedge clk);
+        axil_read(ADDR_STATUS, value);
+        expect_value("STATUS in core reset after the job", value & 32'h3, 32'h2);
+        check_register("ERROR_INFO kept in core reset", ADDR_ERROR_INFO, 32'h4);
+        check_register("IRQ_STATUS kept in core reset", ADDR_IRQ_STATUS, DONE | ERROR);
+        if (rst_n) report_error("the reads in core reset ended after its release");
+      end
+    join
+    $display("[%0d] rst_n released", clk_count);
+
+    repeat (12) @(posedge clk);
+    check_register("ERROR_INFO kept after core reset", ADDR_ERROR_INFO, 32'h4);
+    check_register("FRAME_CYCLES after core reset", ADDR_FRAME_CYCLES, 32'h0);
+    axil_read(ADDR_STATUS, value);
+    expect_value("STATUS after core reset", value & 32'h3, 32'h0);
+    clear_irq_status();
+  endtask
+
+  // Hold rst_n low for exactly four clk cycles, the shortest hold allowed, while output runs
+  task automatic short_core_reset(input int delay);
+    logic [31:0] value;
+    start_job();
+    wait_output(40);
+    repeat (delay) @(posedge clk);
+    rst_n <= 1'b0;
+    out_ignore = 1'b1;
+    $display("[%0d] rst_n asserted for 4 cycles at output beat %0d, %0d cycles after beat 40", clk_count, out_index, delay);
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+
+    // Forbid traffic once the synchronizer has passed the reset on
+    repeat (2) @(posedge clk);
+    in_forbidden = 1'b1;
+    out_forbidden = 1'b1;
+    out_active = 1'b0;
+    job_generation++;
+    repeat (10) @(posedge clk);
+    out_ignore = 1'b0;
+    axil_read(ADDR_STATUS, value);
+    expect_value("STATUS after a four-cycle core reset", value & 32'h3, 32'h0);
+    check_register("IRQ_STATUS after a four-cycle core reset", ADDR_IRQ_STATUS, 32'h0);
+  endtask
+
   task automatic run_core_reset();
+    logic [31:0] offset_random;
     reset_both();
     program_case(case_camera);
     axil_write(ADDR_IRQ_ENABLE, DONE);
@@ -1111,6 +1174,77 @@ module ofe_tb;
 
     start_job();
     finish_job(DONE, 32'h0, 1'b0);
+
+    core_reset_after_error();
+
+    // Drop jobs by four-cycle core resets, one at a cycle drawn from each eighth of the 64 cycles after output beat 40
+    offset_random = 32'h3C6E_F372 ^ 32'(seed);
+    for (int eighth = 0; eighth < 8; eighth++) begin
+      offset_random = next_random(offset_random);
+      short_core_reset(8 * eighth + int'(offset_random[2:0]));
+    end
+    check_no_self_start("four-cycle core resets");
+    start_job();
+    finish_job(DONE, 32'h0, 1'b0);
+  endtask
+
+  // Pulse axil_rst_n alone for eight axil_clk cycles with the port idle
+  task automatic pulse_axil_reset();
+    @(posedge axil_clk);
+    axil_rst_n <= 1'b0;
+    $display("[%0d] axil_rst_n asserted for 8 cycles at output beat %0d", clk_count, out_index);
+    repeat (8) @(posedge axil_clk);
+    axil_rst_n <= 1'b1;
+    $display("[%0d] axil_rst_n released", clk_count);
+  endtask
+
+  // Clear ERROR_INFO and FRAME_CYCLES by a register reset after a job with a framing error
+  task automatic axil_reset_after_error();
+    clear_irq_status();
+    add_fault(1, 3, 1'b0);
+    start_job();
+    finish_job(DONE | ERROR, 32'h4, 1'b0);
+    fault_count = 0;
+    pulse_axil_reset();
+    check_register("IRQ_STATUS after register reset", ADDR_IRQ_STATUS, 32'h0);
+    check_register("STATUS after register reset", ADDR_STATUS, 32'h0);
+    check_register("ERROR_INFO after register reset", ADDR_ERROR_INFO, 32'h0);
+    check_register("FRAME_CYCLES after register reset", ADDR_FRAME_CYCLES, 32'h0);
+  endtask
+
+  // Run a job through a register reset, with a framing error on each side of it
+  task automatic axil_reset_between_errors();
+    int late_cur;
+    program_case(case_camera);
+    axil_write(ADDR_IRQ_ENABLE, ERROR);
+
+    // Set s_prv_ tlast on beat 3, and hold s_cur_ before its wrong tlast until the reset is over
+    late_cur = 2 * beats_per_row_pair + 5;
+    add_fault(1, 3, 1'b0);
+    add_fault(0, late_cur, 1'b0);
+    feed_hold_at[0] = late_cur;
+    start_job();
+    wait_error_bit();
+    check_register("ERROR_INFO before the register reset", ADDR_ERROR_INFO, 32'h4);
+
+    pulse_axil_reset();
+    check_register("IRQ_STATUS after register reset in the job", ADDR_IRQ_STATUS, 32'h0);
+    check_register("ERROR_INFO after register reset in the job", ADDR_ERROR_INFO, 32'h0);
+    check_register("STATUS after register reset in the job", ADDR_STATUS, 32'h1);
+    axil_write(ADDR_IRQ_ENABLE, 32'h7);
+    feed_hold_at[0] = in_beats;
+
+    // Let the job end; the second error sets its bit but no ERROR, and DONE stays unreported
+    wait_output(out_beats);
+    out_active = 1'b0;
+    out_forbidden = 1'b1;
+    $display("[%0d] job with an s_cur tlast error after the register reset ran to its end", clk_count);
+    repeat (100) @(posedge clk);
+    in_forbidden = 1'b1;
+    fault_count = 0;
+    check_register("ERROR_INFO after the job through the register reset", ADDR_ERROR_INFO, 32'h1);
+    check_register("IRQ_STATUS after the job through the register reset", ADDR_IRQ_STATUS, 32'h0);
+    if (irq) report_error("irq high after the job through the register reset");
   endtask
 
   task automatic run_axil_reset();
@@ -1174,6 +1308,9 @@ module ofe_tb;
     axil_write(ADDR_IRQ_ENABLE, DONE);
     start_job();
     finish_job(DONE, 32'h0, 1'b0);
+
+    axil_reset_after_error();
+    axil_reset_between_errors();
   endtask
 
   task automatic check_reset_values();
