@@ -15,8 +15,15 @@ if {![info exists ::env(OFE_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# Drivers and loads. The clock report and the clock tree's delay sizing set
+# ofe_clock_from_pin, which leaves the clock ports undriven, so that insertion
+# delay counts from the edge at the block's pin, where the neighbours' trees
+# hand over and the hand-off views measure it.
+if {[info exists ::ofe_clock_from_pin]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.015 [all_inputs]
 set_load 0.015 [all_outputs]
 

@@ -19,13 +19,14 @@ proc ofe_arrival_spread {pins {property arrival_max_rise}} {
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]
 }
 
-# Take the constraints' driving cell off each clock port, so that insertion
-# delay counts from the edge at the block's pin, where the neighbours' trees
-# hand over and where the hand-off views measure it. The buf_2 that the
-# specification puts on every port would add 0.4 to 0.55 ns on the root nets.
-# There is no command that undoes set_driving_cell, so the cell is set empty.
-proc ofe_clock_pins_ideal {} {
-  foreach port [get_ports {clk axil_clk}] {
-    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
-  }
+# Read the functional constraints with the clock ports undriven, so that
+# insertion delay counts from the edge at the block's pin. The buf_2 that the
+# specification puts on every port, clocks included, would add 0.4 to 0.55 ns
+# on the root nets. Naming a mode replaces the session's constraints, which
+# is the only way to take a driving cell off a port.
+proc ofe_read_sdc_clock_from_pin {sdc} {
+  set ::ofe_clock_from_pin 1
+  read_sdc -mode clock_from_pin $sdc
+  unset ::ofe_clock_from_pin
+  set_propagated_clock [all_clocks]
 }

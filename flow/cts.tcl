@@ -106,9 +106,9 @@ global_connect
 
 # Time the tree from the clock pins without derates, at the slow corner's
 # nominal delay
-set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+ofe_read_sdc_clock_from_pin $::env(OFE_SDC)
 unset_timing_derate
-ofe_clock_pins_ideal
 estimate_parasitics -placement
 
 # Return the centre of the insertion delay range of a clock's sinks

@@ -29,7 +29,7 @@ set source [open constraints/ofe_func.sdc]
 set lines [split [read $source] \n]
 close $source
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-if {[llength $lines] - [llength $kept] != 1} { error "expected one set_driving_cell line in constraints/ofe_func.sdc" }
+if {[llength $lines] - [llength $kept] != 2} { error "expected two set_driving_cell lines in constraints/ofe_func.sdc" }
 set model_sdc $out/logs/model_$corner.sdc
 set target [open $model_sdc w]
 puts $target [join $kept \n]

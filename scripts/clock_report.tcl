@@ -16,9 +16,7 @@ read_liberty $kit/lib/sky130_fd_sc_hd__$corner.lib
 foreach view [glob $::env(SRAM_VIEWS)/*.lib] { read_liberty $view }
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
-read_sdc constraints/ofe_func.sdc
-set_propagated_clock [all_clocks]
-ofe_clock_pins_ideal
+ofe_read_sdc_clock_from_pin constraints/ofe_func.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # Extract a routed database, else estimate from placement
