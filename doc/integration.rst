@@ -56,19 +56,21 @@ block's constraints, so the delay of your own driver and wire counts once.
 The SRAMs have typical views only, which every corner uses with a 10%
 derate, so the model arcs that pass through an SRAM are estimates.
 
-Neither revision's layout is signed off (run 025). Both route with no
-violation and no open net, and the views come from those layouts. Revision
-A's sign-off run misses the slew and load limits on a few dozen pins that the
-ECO stage's own buffers drive; revision B's setup misses by about 1.5 ns at
-the slow corner and its clock tree spreads over 0.72 ns. Until a revision
-signs off, its views serve for planning the chip's floorplan, trees and
-budgets, not for the chip's sign-off.
+Neither revision's layout is signed off (run 026). Both route with no
+violation and no open net, and the views and every figure below come from
+those layouts. Both miss setup at the slow corner (A by 1.9 ns on nets of
+the ECO stage's own buffers, B by 1.1 ns from its west input ports) and
+the slew limit on pins of those buffers, and both ``clk`` trees end later
+than the specification's window. Until a revision signs off, its views
+serve for planning the chip's floorplan, trees and budgets, not for the
+chip's sign-off.
 
 Pins
 ----
 
 Every signal pin sits on a die edge. The figures are pin centres in the
-block's coordinates, with the die from (0, 0) to (3183.88, 2125.32) um.
+block's coordinates, with revision A's die from (0, 0) to (3175.14,
+2125.32) um (run 026).
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +133,7 @@ insertion delay below after the clock edge at the block's pin. The
 specification asks for 3.5 to 4.0 ns at the slow corner with at most
 0.6 ns of skew.
 
-.. list-table:: Insertion delay, routed and extracted as drawn, from an ideal edge at the clock pin (ns, run 025)
+.. list-table:: Insertion delay, routed and extracted as drawn, from an ideal edge at the clock pin (ns, run 026)
    :header-rows: 1
 
    * - Revision and corner
@@ -142,60 +144,57 @@ specification asks for 3.5 to 4.0 ns at the slow corner with at most
      - ``axil_clk`` mean
      - ``axil_clk`` max
    * - A, ss_100C_1v60
-     - 3.894
-     - 4.072
-     - 4.522
-     - 3.538
-     - 3.540
-     - 3.560
+     - 4.144
+     - 4.266
+     - 4.880
+     - 3.706
+     - 3.719
+     - 3.765
    * - A, tt_025C_1v80
-     - 2.112
-     - 2.240
-     - 2.474
-     - 1.958
-     - 1.959
-     - 1.977
+     - 2.279
+     - 2.358
+     - 2.693
+     - 2.049
+     - 2.057
+     - 2.083
    * - A, ff_n40C_1v95
-     - 1.381
-     - 1.492
-     - 1.644
-     - 1.310
-     - 1.312
-     - 1.318
+     - 1.524
+     - 1.587
+     - 1.791
+     - 1.370
+     - 1.377
+     - 1.392
    * - B, ss_100C_1v60
-     - 3.310
-     - 3.479
-     - 4.034
-     - 3.357
-     - 3.437
-     - 3.446
+     - 3.783
+     - 4.001
+     - 4.359
+     - 3.718
+     - 3.785
+     - 3.794
    * - B, tt_025C_1v80
-     - 1.827
-     - 1.920
-     - 2.195
-     - 1.852
-     - 1.906
-     - 1.916
+     - 2.077
+     - 2.209
+     - 2.441
+     - 2.051
+     - 2.092
+     - 2.096
    * - B, ff_n40C_1v95
-     - 1.217
-     - 1.284
-     - 1.447
-     - 1.231
-     - 1.271
-     - 1.280
+     - 1.390
+     - 1.480
+     - 1.630
+     - 1.367
+     - 1.398
+     - 1.402
 
 Each figure is the midway point between early and late arrival over every
 flop and SRAM clock pin (26,712 for ``clk`` and 97 for ``axil_clk``), as
 ``make handoff`` prints it when it writes the timing models. The project's
-clock report (``make clock-report-routed``), which takes the late arrival,
-reads ``clk`` at 4.434 to 5.062 ns on revision A and 3.738 to 4.462 ns on
-revision B at the slow corner. Both revisions' ``clk`` trees are later than
-the specification's window and spread about as wide as its skew limit once
-routed: A's tree copies its clock gates near their flops but has more
-stages, and B keeps A's clock gates without copies, so the pool's one gate
-drives about 2,200 flops over the whole die. The timing models carry the
-same spread in their clock tree path delays, so the chip's timing sees it.
-Build your trees to each revision's own figures.
+clock report (``make clock-report-routed``) measures the same figure and
+gives the same values. At the slow corner ``axil_clk`` lies inside the
+window in both revisions, while both ``clk`` trees end later than 4.0 ns:
+A's spreads 0.736 ns, over the skew limit, and B's 0.576 ns. The timing
+models carry the same spread in their clock tree path delays, so the chip's
+timing sees it. Build your trees to each revision's own figures.
 
 Port budgets
 ------------
@@ -242,7 +241,7 @@ Scan and test mode
 ------------------
 
 The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
-of 1,640 or 1,641 flops. In the shift mode, drive both clock ports with the
+of 1,673 or 1,674 flops. In the shift mode, drive both clock ports with the
 25 MHz shift clock, hold ``test_mode`` and ``scan_en`` at 1, and shift
 through ``scan_in`` and ``scan_out``. ``ofe_shift.sdc`` holds the budgets of
 that mode.
@@ -301,11 +300,12 @@ straps, and route nothing of yours on met1 to met4 over the block.
 Revision B
 ----------
 
-Revision B's east edge lies 3% of A's die width (about 95.5 um) further west
-than A's, so its die is that much narrower. West, north and south pins keep
-their coordinates. East pins keep their order and their north-south
-positions, and only their x coordinate follows the new edge. The met5 straps end at B's east edge, so
-the east feed points move with it. B is built from A's frozen netlist, with
-the same ports and chain order. Only its clock and repair buffers and cell
-sizes may differ, so its netlist, parasitics, timing models and insertion
-delays are B's own, and you must take them from B's views rather than A's.
+Revision B's east edge lies 3% of A's die width (95.255 um) further west than
+A's (die 3079.885 x 2125.32 um, run 026), so its die is that much narrower.
+West, north and south pins keep their coordinates. East pins keep their
+order and their north-south positions, and only their x coordinate follows
+the new edge. The met5 straps end at B's east edge, so the east feed points
+move with it. B is built from A's frozen netlist, with the same ports and
+chain order. Only its clock and repair buffers and cell sizes may differ, so
+its netlist, parasitics, timing models and insertion delays are B's own, and
+you must take them from B's views rather than A's.

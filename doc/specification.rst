@@ -692,14 +692,18 @@ Clock trees
 In shift mode the tester drives both clock ports with the 25 MHz shift clock.
 Each tree gets a delay section at its root where the tree alone falls short,
 so that every flop and SRAM clock pin sees 3.5 to 4.0 ns of insertion delay at
-the slow corner, with skew within 0.6 ns. ``axil_clk`` takes three
-delay cells. In revision A the tree builder may copy each clock gate near
+the slow corner, measured from the edge at the clock pin, with skew within
+0.6 ns. The sections are sized to the window's centre with the clock ports
+undriven. In run 026 ``axil_clk`` takes three delay cells in A and four in
+B. In revision A the tree builder may copy each clock gate near
 the flops it drives, because the pool's gate alone drives about 2,200 flops
 spread over the whole die: with one gate the tree reached it early and
 spanned the die below it, and ``clk`` came to 4.03 to 4.31 ns, and with
 copies it reached 3.60 to 3.92 ns with placement parasitics (run 017). On
-run 025's placement of the new pool it reaches 4.19 to 4.69 ns, over the
-window, and 4.43 to 5.06 ns once routed, which stays open.
+run 026's placement ``clk`` needs no delay section and reaches 3.88 to 4.58
+ns from the pin, over the window, and 4.14 to 4.88 ns once routed, which
+stays open; revision B's ``clk`` takes one delay cell and reaches 3.61 to
+3.92 ns, and 3.78 to 4.36 ns once routed.
 Revision B keeps the clock gates of A's frozen netlist and makes no copies.
 The tree builder holds the clock slew at the flops to 0.18 ns at the slow
 corner, so that the typical corner stays near its 0.15 ns limit once the
@@ -712,7 +716,8 @@ Floorplan
 
 Utilization is the standard-cell area of the scan-inserted netlist over the
 placeable core area, which is the core less the macros grown by their 10 um
-halos. The core is 3 by 2 and sized for 52%. The figures below hold for the netlist of run 025:
+halos. The core is 3 by 2 and sized for 52%. The figures below hold for the
+netlist of run 026:
 
 .. list-table::
    :header-rows: 1
@@ -723,12 +728,12 @@ halos. The core is 3 by 2 and sized for 52%. The figures below hold for the netl
      - 3.683 mm2
    * - 256x32 SRAM with halo, 499.78 x 417.50 um
      - 0.209 mm2
-   * - Standard cells of the scan-inserted netlist, 1.423 mm2, at 52.0%
-     - 2.738 mm2 placeable
-   * - Core, 3154.68 x 2083.52 um
-     - 6.573 mm2
-   * - Die, 3174.68 x 2125.32 um
-     - 6.747 mm2 (limit 7 mm2)
+   * - Standard cells of the scan-inserted netlist, 1.424 mm2, at 52.0%
+     - 2.739 mm2 placeable
+   * - Core, 3155.14 x 2083.52 um
+     - 6.574 mm2
+   * - Die, 3175.14 x 2125.32 um
+     - 6.748 mm2 (limit 7 mm2)
 
 The macro rows stand flush with the north and south core edges, so the parts
 of their halos outside the core do not count, and the placeable area is the
@@ -805,17 +810,17 @@ DEF. The core keeps A's west, south and north edges and its 766 rows.
      - Revision A
      - Revision B
    * - Die
-     - 3174.68 x 2125.32 um
-     - 3079.435 x 2125.32 um (95.245 um less)
+     - 3175.14 x 2125.32 um
+     - 3079.885 x 2125.32 um (95.255 um less)
    * - Core
-     - 3154.68 x 2083.52 um
-     - 3059.00 x 2083.52 um
+     - 3155.14 x 2083.52 um
+     - 3059.46 x 2083.52 um
    * - Placeable area, floorplan check
-     - 2.724 mm2
-     - 2.525 mm2
+     - 2.725 mm2
+     - 2.526 mm2
    * - Utilization at floorplan, floorplan check
      - 52.2%
-     - 57.0%
+     - 56.9%
 
 The macro rows end 3009.24 um from the west die edge with their east strip,
 so both rows stand at A's coordinates in B. The flow SRAM keeps A's x

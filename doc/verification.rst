@@ -96,8 +96,9 @@ bad input.
      - No control output unknown after reset, RTL and synthesized netlist
      - ``xcheck-bad``: one control register without its reset
    * - ``scan-sim``
-     - Patterns through all 16 chains of the routed netlist in shift mode,
-       each at its stitched length
+     - Patterns through all 16 chains in shift mode, each at its stitched
+       length: of the route stage's netlist in CI, of the final netlist, the
+       one handed over, under ``make signoff``
      - ``scan-sim-bad``: two links swapped, one link cut
    * - ``check-floorplan``
      - Layers, macros, orientation, legality, supplies, resets, halos,
@@ -118,25 +119,32 @@ bad input.
        north-south position and depth from the edge
      - ``compare-pins-bad``: a copy of B's DEF with one north pin moved by a
        track, and one with the two southernmost east pins swapped
-   * - ``check-placed-slack``
-     - Setup and hold at placement
-     -
+   * - ``check-placed-slack``, ``check-placed-hold``
+     - Setup, and hold, at placement, each a check of its own
+     - ``check-slack-bad``: for each setup and hold check at placement and
+       after routing, reports that miss only that check's slack
    * - ``equiv``, ``equiv-placed``, ``equiv-routed``
      - Synthesized, placed and routed netlists equal to the RTL in functional
-       mode; before a layout's netlist is written, each copy of a clock gate
+       mode (the routed one from the route stage in CI, from the final
+       database under ``make signoff``); before a layout's netlist is written, each copy of a clock gate
        that the tree made is folded back into its original once its CLK,
        GATE and SCE pins are found to reach the original's drivers through
        buffers and inverters of the same polarity
      - ``equiv-bad``: one gate changed; ``gate-copies-bad``: the first copy's
        GATE pin moved to its SCE net, which the fold must refuse
    * - ``equiv-frozen`` (revision B)
-     - Revision B's routed netlist equal to revision A's stitched netlist, the
+     - Revision B's final netlist equal to revision A's stitched netlist, the
        frozen start, in functional mode
      - ``equiv-frozen-bad``: the same gate changed in a copy of B's netlist
    * - ``clock-report``
-     - Insertion delay, skew and sink slew per clock and corner, flops and
-       SRAM clock pins
+     - Insertion delay from the clock pin, skew and sink slew per clock and
+       corner, flops and SRAM clock pins
      - ``clock-report-bad``: a skew limit the design misses
+   * - ``check-clock-gates``
+     - Every clock gate's test enable traced to ``scan_en`` through buffers
+       and inverters, after the tree stage (CI) and on the final database
+       (``make signoff``)
+     - ``check-clock-gates-bad``: one gate's SCE moved to its GATE net
    * - ``check-handoff``
      - Every hand-off view present and not empty, abstract pins equal to the
        final DEF's in name, direction, layer and place, obstructions, timing
@@ -146,26 +154,27 @@ bad input.
    * - ``check-grt``
      - No overflow left by global route
      -
-   * - ``check-route``, ``check-routed-slack``
+   * - ``check-route``, ``check-routed-slack``, ``check-routed-hold``
      - No router violation, antenna violation or open net left in the
-       detailed route, and no negative setup or hold slack at the slow and
-       fast corners with extracted parasitics
-     -
+       detailed route, no negative setup slack, and no negative hold slack,
+       at the slow and fast corners with extracted parasitics, on the route
+       stage's database
+     - ``check-slack-bad`` for the two slack checks
 
-``check-grt``, ``check-route`` and ``check-routed-slack`` read figures that the
-router and the timer print, and fail when a figure is missing. All three
-were seen to fail on the design itself (runs 013 and 015), and none has a
-target of its own for a bad input.
+``check-grt``, ``check-route`` and the slack checks read figures that the
+router and the timer print, and fail when a figure is missing. ``check-grt``
+and ``check-route`` were seen to fail on the design itself (runs 013 and
+015), and neither has a target of its own for a bad input.
 
 Coverage and mutants
 --------------------
 
-The RTL is frozen at the content of commit ``e6208db``. From the commit that
+The RTL is frozen at the content of commit ``0632d7c``. From the commit that
 declares the freeze, CI runs the sign-off coverage check with the bench, and
 a later RTL change needs a reason from a report, a review row or a failing
 test. The coverage check excludes nothing. At that commit the runs reach
-99.7% of the RTL's lines (1,197 of 1,201) and 99.3% of its branches (417 of
-420), and catch 28 of 30 mutants over all modules and 18 of 20 in control
+99.7% of the RTL's lines (1,203 of 1,207) and 99.3% of its branches (420 of
+423), and catch 28 of 30 mutants over all modules and 18 of 20 in control
 logic. Four survive:
 
 - ``u_sched.cycle_count`` with its clear stuck on. The mutant clears the

@@ -351,3 +351,24 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      - 0
      - A's stitched netlist
      - 6.55 mm2
+   * - 026
+     - ``1537afb``
+     - register fields on their resets, clock window from the pin, GDS,
+       sign-off
+     - -1.880 ns (sign-off)
+     - -6.519 ns
+     - +0.135 ns (sign-off)
+     - 2,577
+     - 0
+     - 122,796
+     - 6.75 mm2
+   * - 026
+     - ``1537afb``
+     - revision B from A's new stitched netlist, GDS, sign-off
+     - -1.058 ns (sign-off)
+     - -79.53 ns
+     - +0.073 ns (sign-off)
+     - 9,888
+     - 0
+     - A's stitched netlist
+     - 6.55 mm2
