@@ -263,4 +263,9 @@ routed clock report and the routed setup fail in both, as
 ``signoff/pending`` lists. ``make handoff`` and ``make check-handoff``
 gave 0 failures for each revision.
 
-RECORD_SECTION
+Revision A's figures in ``runs/signoff.csv`` were renewed afterwards on
+the same layout by ``signoff run --only
+size,bench,structure,routing,power,slack,exceptions --record``. That list
+leaves out the check that gives ``timed_endpoints`` (108,653 recorded
+against 111,610 measured), and revision B's rows still hold run 019's
+figures, so the record check fails on both until they are renewed.
