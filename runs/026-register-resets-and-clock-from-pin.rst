@@ -263,9 +263,42 @@ routed clock report and the routed setup fail in both, as
 ``signoff/pending`` lists. ``make handoff`` and ``make check-handoff``
 gave 0 failures for each revision.
 
-Revision A's figures in ``runs/signoff.csv`` were renewed afterwards on
-the same layout by ``signoff run --only
-size,bench,structure,routing,power,slack,exceptions --record``. That list
-leaves out the check that gives ``timed_endpoints`` (108,653 recorded
-against 111,610 measured), and revision B's rows still hold run 019's
-figures, so the record check fails on both until they are renewed.
+Record and a second sign-off
+----------------------------
+
+The build folder was lost once more with its machine, and both revisions
+were laid out again from an empty build folder at commit ``7896776``
+(placement, then A and B side by side on 6 threads each, 30 minutes on
+15 cores); every stage's figures equal the ones above. On those layouts
+``signoff run --only placement,constrained --record`` renewed revision A's
+areas and ``timed_endpoints`` (111,607), and ``signoff run --only
+size,bench,structure,placement,routing,power,slack,exceptions,constrained
+--record`` every figure of revision B; revision A's other figures had been
+renewed the same way on the first build of this run. ``make signoff`` at
+commit ``3f152b8`` then ran the whole sign-off command and the project's
+own checks on both revisions again, in 1 hour 52 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Result
+     - SIGNOFF OPEN: 28 checks pass, record among them; slack and
+       electrical open
+     - SIGNOFF OPEN: 29 checks pass, frozen and record among them; slack
+       and electrical open
+   * - Sign-off command, 7 cores
+     - 2,966 s to its last check (drc)
+     - 2,820 s to its last check (drc)
+   * - Slack and electrical
+     - as in the first run, figure for figure
+     - as in the first run, figure for figure
+   * - Project's own checks
+     - as in the first run; equiv-routed and the scan shift on the final
+       database pass
+     - as in the first run; equiv-routed 23 s, equiv-frozen 99 s, scan
+       shift and pin comparison pass
+
+The proofs' times differ from the first run's; their results do not.
