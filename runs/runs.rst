@@ -354,7 +354,7 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
    * - 026
      - ``1537afb``
      - register fields on their resets, clock window from the pin, GDS,
-       sign-off
+       sign-off (again at ``3f152b8`` on the renewed record)
      - -1.880 ns (sign-off)
      - -6.519 ns
      - +0.135 ns (sign-off)
@@ -364,7 +364,8 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      - 6.75 mm2
    * - 026
      - ``1537afb``
-     - revision B from A's new stitched netlist, GDS, sign-off
+     - revision B from A's new stitched netlist, GDS, sign-off (again at
+       ``3f152b8`` on the renewed record)
      - -1.058 ns (sign-off)
      - -79.53 ns
      - +0.073 ns (sign-off)
