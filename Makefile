@@ -29,6 +29,8 @@ help:
 	@echo "make check-slack-bad    each setup and hold check on reports that miss only its slack, which must fail"
 	@echo "make route          clock trees, global and detailed route"
 	@echo "make gds            clock trees, routing, ECO and the GDS of revision A"
+	@echo "make check-eco      the ECO stage's output against the routed database it was given, at every corner"
+	@echo "make check-eco-bad  the ECO check on figures made worse in one way each, which must fail"
 	@echo "make signoff        both revisions to GDS, then the whole sign-off run and the project's own checks on each"
 	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions' final layouts in build/handoff/a and b"
 	@echo "make check-handoff  each hand-off view of both revisions against its final DEF and the functional constraints"

@@ -39,8 +39,11 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-puts [format "stage_timing: %s %s, setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns, %s" \
-  [file tail $::env(STAGE_DB)] $corner $setup_wns $setup_tns $hold_wns $hold_tns $parasitics]
+# Pins that break a slew or a capacitance limit, the Liberty's or the constraints'
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "stage_timing: %s %s, setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns, %s, slew misses %d, capacitance misses %d" \
+  [file tail $::env(STAGE_DB)] $corner $setup_wns $setup_tns $hold_wns $hold_tns $parasitics $slew_misses $cap_misses]
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
