@@ -19,6 +19,8 @@ SYNTH_VERSION = $(SYNTH_CMD) --version
 FLOW_ENV = OPENROAD_EXE=$(PNR_EXE)
 PNR_RUN = $(PNR_EXE) -exit -no_init
 PNR_VERSION = $(PNR_EXE) --version
+# Repairs of the routed ECO stage, sourced by flow/eco.tcl
+ECO_REPAIR_SCRIPT := tools/eco_repair.tcl
 
 # Extraction for the hand-off views. The router's extraction keeps no result
 # for a layout with shorts or opens (RCX-0577) unless told to, and the routed
