@@ -67,9 +67,9 @@ SIGNOFF_JOBS ?= 1
 SIGNOFF_CORES ?= 7
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_a := check-floorplan measure-placement cut-budget clock-report-routed check-clock-gates-routed \
-	scan-sim xcheck check-route check-routed-slack check-routed-hold equiv-routed
+	scan-sim xcheck check-route check-routed-slack check-routed-hold check-eco equiv-routed
 SIGNOFF_OWN_b := check-floorplan measure-placement cut-budget clock-report-routed check-clock-gates-routed \
-	scan-sim check-route check-routed-slack check-routed-hold equiv-routed equiv-frozen compare-pins
+	scan-sim check-route check-routed-slack check-routed-hold check-eco equiv-routed equiv-frozen compare-pins
 # The scan shift and the proofs read the final database, the one handed over
 SIGNOFF_ON_FINAL = SCAN_DB=$(ORFS_RESULTS)/6_final.odb SCAN_DEPENDS=$(FINAL_DIR)/final.gds \
 	EQUIV_ROUTED_DB=$(ORFS_RESULTS)/6_final.odb
