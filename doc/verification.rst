@@ -160,6 +160,16 @@ bad input.
        at the slow and fast corners with extracted parasitics, on the route
        stage's database
      - ``check-slack-bad`` for the two slack checks
+   * - ``check-eco``
+     - The ECO stage's output against the route stage's database that it
+       was given, both timed afresh at the slow, typical and fast corners
+       with extracted parasitics: no lower setup or hold slack where the
+       output's is negative, and no more pins over a slew or capacitance
+       limit; a missing figure fails. It failed on run 026's revision A,
+       whose ECO stage repaired before it routed
+     - ``check-eco-bad``: figures made from run 026's revision A, worse in
+       setup, in hold, in slew misses or in capacitance misses alone, and
+       one corner without its figures line
 
 ``check-grt``, ``check-route`` and the slack checks read figures that the
 router and the timer print, and fail when a figure is missing. ``check-grt``
