@@ -3,7 +3,7 @@ ofe-a,bench_frame_cycles,364959
 ofe-a,cell_area_um2,1.66958e+06
 ofe-a,core_area_um2,6.56426e+06
 ofe-a,die_area_um2,6.74819e+06
-ofe-a,excepted_endpoints,4456
+ofe-a,excepted_endpoints,4454
 ofe-a,exceptions,8
 ofe-a,hold_slack_ns,0.064073
 ofe-a,max_delays_ns,10
