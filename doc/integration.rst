@@ -56,21 +56,23 @@ block's constraints, so the delay of your own driver and wire counts once.
 The SRAMs have typical views only, which every corner uses with a 10%
 derate, so the model arcs that pass through an SRAM are estimates.
 
-Neither revision's layout is signed off (run 026). Both route with no
+Neither revision's layout is signed off (run 027). Both route with no
 violation and no open net, and the views and every figure below come from
-those layouts. Both miss setup at the slow corner (A by 1.9 ns on nets of
-the ECO stage's own buffers, B by 1.1 ns from its west input ports) and
-the slew limit on pins of those buffers, and both ``clk`` trees end later
-than the specification's window. Until a revision signs off, its views
-serve for planning the chip's floorplan, trees and budgets, not for the
-chip's sign-off.
+those layouts. Both miss setup at the slow corner: A by 0.14 ns on the
+two paths from the ``s_prv_tvalid`` and ``s_cur_tvalid`` inputs into the
+decimator, B by 0.94 ns on those paths and on register paths inside (313
+endpoints). B misses the 1 ns slew limit on 2 pins by 3 ps, and both
+``clk`` trees end later than the specification's window. Until a revision
+signs off, its views serve for planning the chip's floorplan, trees and
+budgets, not for the chip's sign-off.
 
 Pins
 ----
 
 Every signal pin sits on a die edge. The figures are pin centres in the
 block's coordinates, with revision A's die from (0, 0) to (3175.14,
-2125.32) um (run 026).
+2125.32) um (run 027; the PINS section of the final DEF equals the route
+stage's, so the ECO stage moved no pin).
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +135,7 @@ insertion delay below after the clock edge at the block's pin. The
 specification asks for 3.5 to 4.0 ns at the slow corner with at most
 0.6 ns of skew.
 
-.. list-table:: Insertion delay, routed and extracted as drawn, from an ideal edge at the clock pin (ns, run 026)
+.. list-table:: Insertion delay, routed and extracted as drawn, from an ideal edge at the clock pin (ns, run 027)
    :header-rows: 1
 
    * - Revision and corner
@@ -144,39 +146,39 @@ specification asks for 3.5 to 4.0 ns at the slow corner with at most
      - ``axil_clk`` mean
      - ``axil_clk`` max
    * - A, ss_100C_1v60
-     - 4.144
-     - 4.266
-     - 4.880
+     - 4.146
+     - 4.265
+     - 4.881
      - 3.706
      - 3.719
-     - 3.765
+     - 3.761
    * - A, tt_025C_1v80
-     - 2.279
-     - 2.358
+     - 2.280
+     - 2.357
      - 2.693
      - 2.049
      - 2.057
-     - 2.083
+     - 2.080
    * - A, ff_n40C_1v95
-     - 1.524
-     - 1.587
+     - 1.523
+     - 1.586
      - 1.791
-     - 1.370
+     - 1.368
      - 1.377
      - 1.392
    * - B, ss_100C_1v60
      - 3.783
-     - 4.001
-     - 4.359
+     - 4.002
+     - 4.357
      - 3.718
      - 3.785
      - 3.794
    * - B, tt_025C_1v80
      - 2.077
      - 2.209
-     - 2.441
+     - 2.440
      - 2.051
-     - 2.092
+     - 2.091
      - 2.096
    * - B, ff_n40C_1v95
      - 1.390
@@ -192,7 +194,7 @@ flop and SRAM clock pin (26,712 for ``clk`` and 97 for ``axil_clk``), as
 clock report (``make clock-report-routed``) measures the same figure and
 gives the same values. At the slow corner ``axil_clk`` lies inside the
 window in both revisions, while both ``clk`` trees end later than 4.0 ns:
-A's spreads 0.736 ns, over the skew limit, and B's 0.576 ns. The timing
+A's spreads 0.735 ns, over the skew limit, and B's 0.574 ns. The timing
 models carry the same spread in their clock tree path delays, so the chip's
 timing sees it. Build your trees to each revision's own figures.
 
@@ -301,7 +303,7 @@ Revision B
 ----------
 
 Revision B's east edge lies 3% of A's die width (95.255 um) further west than
-A's (die 3079.885 x 2125.32 um, run 026), so its die is that much narrower.
+A's (die 3079.885 x 2125.32 um, run 027), so its die is that much narrower.
 West, north and south pins keep their coordinates. East pins keep their
 order and their north-south positions, and only their x coordinate follows
 the new edge. The met5 straps end at B's east edge, so the east feed points

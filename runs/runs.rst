@@ -373,3 +373,25 @@ Runs 013 and 015 have sign-off's own figures, from extracted parasitics.
      - 0
      - A's stitched netlist
      - 6.55 mm2
+   * - 027
+     - ``bd04ed4``
+     - ECO stage in routed rounds on run 026's routed database, GDS,
+       sign-off at ``841aeb7`` (again at ``ee77690`` on the renewed record)
+     - -0.138 ns (sign-off)
+     - -0.200 ns
+     - +0.064 ns (sign-off)
+     - 2,577
+     - 0
+     - 122,796
+     - 6.75 mm2
+   * - 027
+     - ``bd04ed4``
+     - revision B's ECO stage in routed rounds on run 026's routed
+       database, GDS, sign-off at ``841aeb7``
+     - -0.940 ns (sign-off)
+     - -76.56 ns
+     - +0.072 ns (sign-off)
+     - 9,888
+     - 0
+     - A's stitched netlist
+     - 6.55 mm2
