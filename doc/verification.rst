@@ -169,7 +169,9 @@ bad input.
        whose ECO stage repaired before it routed
      - ``check-eco-bad``: figures made from run 026's revision A, worse in
        setup, in hold, in slew misses or in capacitance misses alone, and
-       one corner without its figures line
+       one corner without its figures line. ``eco-guard-bad`` (not in CI,
+       since it routes): the ECO stage run with the repairs that it made up
+       to run 026, which must hand over its input unchanged
 
 ``check-grt``, ``check-route`` and the slack checks read figures that the
 router and the timer print, and fail when a figure is missing. ``check-grt``

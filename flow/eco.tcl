@@ -118,12 +118,16 @@ source $::env(ECO_REPAIR_SCRIPT)
 
 puts "eco: [check_antennas] nets break antenna rules after the repair"
 
-# Judge the result on both corners extracted anew
+# Judge the result on both corners extracted anew; a result that cannot be
+# extracted counts as worse
 set routed_db $results/eco_routed.odb
 write_db $routed_db
-extract_corners $results
-set after [figures "repaired and routed"]
-set faults [worse $before $after]
+if {[catch {extract_corners $results} message]} {
+  set faults [list "its extraction failed: $message"]
+} else {
+  set after [figures "repaired and routed"]
+  set faults [worse $before $after]
+}
 if {[llength $faults] > 0} {
   keep_input
   puts "eco: the repaired database is worse than its input ([join $faults {; }]); the input is handed over unchanged"
