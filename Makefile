@@ -31,6 +31,7 @@ help:
 	@echo "make gds            clock trees, routing, ECO and the GDS of revision A"
 	@echo "make check-eco      the ECO stage's output against the routed database it was given, at every corner"
 	@echo "make check-eco-bad  the ECO check on figures made worse in one way each, which must fail"
+	@echo "make eco-guard-bad  the ECO stage with run 026's repairs, which must hand over its input unchanged"
 	@echo "make signoff        both revisions to GDS, then the whole sign-off run and the project's own checks on each"
 	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions' final layouts in build/handoff/a and b"
 	@echo "make check-handoff  each hand-off view of both revisions against its final DEF and the functional constraints"

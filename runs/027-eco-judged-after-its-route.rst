@@ -149,6 +149,29 @@ stage after it. Both repeat figure for figure when run again.
      - 0, 0
      - 0, 0
 
+The guard
+---------
+
+``make eco-guard-bad`` runs the ECO stage on revision A's route stage
+database with the repairs that it made up to run 026
+(``tests/eco_bad/repair_before_route.tcl``), in a folder of its own
+(574 s):
+
+.. code-block:: text
+
+   eco: routed, setup WNS -0.510 TNS -11.37 ns, hold WNS 0.123 ns (scan controls free 0.123 ns), 245 slew and 8 capacitance misses
+   eco: repaired and routed, setup WNS -1.981 TNS -8.45 ns, hold WNS 0.138 ns (scan controls free 0.138 ns), 131 slew and 20 capacitance misses
+   eco: the repaired database is worse than its input (setup -0.510 -> -1.981 ns; cap misses 8 -> 20); the input is handed over unchanged
+   eco-guard-bad: the stage handed over its input unchanged, as it must
+
+Its first try, without the old stage's antenna rounds, left 4 shorts that
+the extraction refused, and the stage stopped with an error rather than
+judging. Since commit ``eccf9e8`` a result that cannot be extracted counts
+as worse and the input is handed over. Both revisions' ECO and GDS stages
+were run again at that commit: the ECO databases, final DEFs and netlists
+are the same byte for byte, and the GDS files equal by KLayout's layout
+comparison (their headers carry the time of writing).
+
 Sign-off of slack and electrical
 --------------------------------
 
@@ -256,3 +279,5 @@ CI
 known misses (placed_setup, placement_density, cut_budget,
 clock_insertion, global_route, routed_slack), 32 minutes. Its ECO step
 reproduced the stage's figures (-0.510 -> -0.070 ns in the stage, 151 s).
+At commit ``eccf9e8``, the same way: 33 passed, none failed, the same 6
+known misses, 32 minutes.
